@@ -1,0 +1,105 @@
+========================
+Winkle-RME design review
+========================
+
+1. Review
+=========
+
+The plan was reviewed against the requirements before design work began. The review worked concrete
+cases through the plan and recomputed its budgets, and it reported only faults that it could show with a
+failing case. No flow or simulation was run for it. The plan was then fixed, and the specification
+carries each fix.
+
+2. Findings
+===========
+
+The findings, their fixes and the tests or runs that cover them are listed in the following table. A
+cover marked planned does not exist yet. The case generator and the model's self-check were run
+(``python3 model/gen_cases.py`` and ``python3 model/rme_model.py check``), and both pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the SRAM controls taken from the depth-3 copy, the read before a stall is already issued
+       when the hold is decided, and its data falls due at the held edge. A write there, a dropped
+       ``ce_in`` or a repeated read gives every lane a wrong operand or starves the loader.
+     - high
+     - The SRAM controls come from a depth-2 copy. The port takes the exemplar write at D + 3, reads
+       the held address again at D + 4, and the operand register loads the right word at D + 5.
+     - RTL assertion that the operand register loads only the word read for its step (planned).
+       ``+test=gaps`` with one-cycle stalls and pauses at every cycle position and exemplar writes
+       during compute (planned). Gate-level runs with the kit's SRAM model (planned).
+   * - R2
+     - s- = 0, s0 = 10, s+ = 8 has its vertex at +1.33 quarter cells, but n = s- - s+ gave q = -1. A
+       model written from the same text would agree with the RTL.
+     - high
+     - n = s+ - s-, with \|q\| from comparing 8\|n\| with d and 3d.
+     - Fixed case refine in tests/cases, with hand-computed offsets at each threshold for both signs
+       on both axes, checked against the model by the generator (run). Replayed by
+       ``+test=extremes`` (planned).
+   * - R3
+     - With p = 0.9745, S0 = -10,000 scaled to -9,745 and beat S1 = -9,800. The window likewise lifted
+       a negative edge value above a negative centre.
+     - medium
+     - The loss is subtracted as a share of the magnitude, s = R - rhu(\|R\| g / 2^16) and
+       P = S - rhu(\|S\| (2^16 - p) / 2^16), so it always lowers the score.
+     - Fixed case negative in tests/cases and the generator's score and penalty cases for both signs
+       (run). Replayed by ``+test=extremes`` (planned).
+   * - R4
+     - One record per target gave one interval for six maps, and the first map timed from its first
+       beat took about 6,284 cycles.
+     - medium
+     - The period runs between the last steps of consecutive maps, from the MAP_PERIOD register, as
+       the longest of six after the first map.
+     - ``+test=workload`` and its ``FIGURE map_period`` line, with the record-interval check at the
+       port as a testbench assertion (planned).
+   * - R5
+     - Scale 0 without TLAST made the loader skip to the next TLAST and lose scale 1, and every later map
+       mismatched. Restarting on the next exemplar deadlocked on ring slots.
+     - high
+     - Maps are framed by beat count, TLAST is only checked, a flagged map is consumed and handed on as
+       complete, and a kind-3 map always opens a new target.
+     - ``+test=errors`` with each error followed by good targets (planned). The model's stream rules
+       are checked by its self-check (run).
+   * - R6
+     - After an odd number of accesses a core reset alone made the toggle handshake replay the last
+       access, an APB reset alone repeated the last write, and a 4-cycle core reset could pass unseen by
+       ``pclk``.
+     - high
+     - Four-phase level handshake with the reset state as idle, requests ignored while APB is in
+       reset, and the core's reset status stretched and synchronized into the bridge.
+     - ``+test=resets`` with each reset alone in mid-traffic and during an access, a 4-cycle core
+       reset, and an access in the first cycle after each reset (planned).
+   * - R7
+     - A pause or backpressure during a third drain let the next target latch a new penalty before the
+       old target's scale choice ran.
+     - medium
+     - The post-processor copies the configuration when a target's first drain starts.
+     - ``+test=config`` with writes during the third drain under pause and backpressure (planned).
+   * - R8
+     - At 16 lanes the first pass's sums had to leave in half rows before the second pass, and the
+       drain time was not counted.
+     - medium
+     - Each lane keeps one accumulator per pass, and one raster drain runs at the end of the map.
+     - The testbench runs at ``LANES`` = 16, only if trial synthesis sets it. None at 32 lanes.
+   * - R9
+     - At W = 500 um with the keep-out centred at W / 3, the east side left 13 um for the 12 um clearance
+       and the die margin.
+     - medium
+     - W = 1.5 x (20 + c + 300 + m) with c = 12 um and m = 5 um, derived from the real tile size.
+     - The flow's floorplan check in CI, which measures the keep-out centre, the clearances, the
+       channels and the aspect ratio (planned).
+   * - R10
+     - Two spine stages on the feed and result paths added about 1,580 flip-flops and 1,600 bit-hops
+       of repeaters, putting the top near 17,500 to 19,000 cells.
+     - medium
+     - One spine stage on the feed and result paths, and a line for the spine's repeaters in the
+       unit table.
+     - Cell count per unit at the first synthesis and after placement, recorded in runs/ (planned).

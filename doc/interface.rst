@@ -1,0 +1,398 @@
+====================
+Winkle-RME interface
+====================
+
+1. Interfaces
+=============
+
+``rme_top`` takes feature maps from the NPU on an AXI4-Stream slave on its west edge and sends one
+64-bit record per target on an AXI4-Stream master on its east edge. Software configures it and reads its
+status over APB4 on the north edge, where the clocks, resets, interrupt and scan ports also lie. The
+interfaces are summarized in the following table. Budgets are input and output delays in the ``func``
+mode.
+
+=====================  =====  ========  =======  =============================================
+Interface              Edge   Clock     Budget   Peer
+=====================  =====  ========  =======  =============================================
+Feature stream in      west   ``clk``   356 ps   NPU, adjacent
+Result stream out      east   ``clk``   445 ps   SoC fabric, farther away
+APB4 and interrupt     north  ``pclk``  2.25 ns  APB interconnect and interrupt controller
+Clocks, resets, test   north                     clock and reset controllers, test controller
+=====================  =====  ========  =======  =============================================
+
+2. Ports
+========
+
+2.1 Top ports
+-------------
+
+Every input of the top goes to a register through at most the logic that decides whether that register
+loads, and every output comes directly from a register. The budgets then leave the time given in
+Winkle-RME specification, section 9.1, for the wire to or from the pin. The ports are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 5 6 7 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Driver, load and reason
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock from the SoC. It drives every core register, the nine SRAMs and the clock pin of each
+       tile through one tree, whose skew is held flat across both levels.
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock from the SoC. It drives the APB bridge and the ``irq`` register, which sit in the gap of
+       the north row next to the APB pins.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset from the reset controller, active low. Its only load is the core reset synchronizer, an
+       ``rme_sync`` whose output resets the core domain synchronously. It must stay low for at least three
+       rising edges of a running ``clk``.
+   * - ``preset_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low. It goes to one ``rme_sync`` in the bridge, which resets the ``pclk`` domain,
+       and to one in the register file, which makes the core ignore requests while APB is in reset. It
+       must stay low for at least three rising edges of a running ``pclk``.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan enable from the test controller, 0 in ``func``. It drives the scan select of every scan
+       flip-flop and the test enable of every clock gate, through a buffer tree.
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - Scan chain inputs from the tester. Bit k starts chain k. Chains 0 to 7 are clocked by ``clk`` and
+       chain 8 by ``pclk``, both at 10 ns in the ``shift`` mode.
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - Scan chain outputs, tied to 0 in the RTL and connected to the last flip-flop of each chain when the
+       flow stitches the chains.
+   * - ``s_feat_tvalid``, ``s_feat_tdata``, ``s_feat_tuser``, ``s_feat_tlast``
+     - in
+     - 1, 256, 9, 1
+     - ``clk``
+     - Feature beats from the NPU. They load the loader's input register in the strips west of
+       ``u_tile0`` and ``u_tile4``, beside the pins, since only 506 ps remain after the budget.
+   * - ``s_feat_tready``
+     - out
+     - 1
+     - ``clk``
+     - Loader register. It is low while the slot of the next beat is busy, while the write buffer is full
+       and while the core is in reset.
+   * - ``m_res_tvalid``, ``m_res_tdata``
+     - out
+     - 1, 64
+     - ``clk``
+     - Output registers of the record FIFO at the east end of the spine, beside the pins.
+   * - ``m_res_tready``
+     - in
+     - 1
+     - ``clk``
+     - Fabric's ready. Its load is the read side of the record FIFO, within the 417 ps that the budget
+       leaves.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``
+     - in
+     - 1, 1, 1, 12, 32, 4
+     - ``pclk``
+     - APB requester. Their load is the bridge, which holds address, data, strobe and direction in its
+       own registers for the whole crossing.
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``pclk``
+     - Ignored, with no load. It is present because APB4 defines it.
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - Bridge registers.
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - Interrupt, a ``pclk`` register loaded from the synchronized level IRQ_EN and ERROR.
+
+2.2 Tile ports
+--------------
+
+The tile is hardened on its own, and all its ports lie on its south edge. Its input ports load tile
+input registers, and its outputs come from registers. The ports are listed in the following table.
+
+=================  ===  =====  ===================================================================
+Port               Dir  Width  Driver and load
+=================  ===  =====  ===================================================================
+``clk``            in   1      top clock tree, to the tile's own tree
+``rst_n``          in   1      the top's synchronized core reset, used synchronously
+``scan_en``        in   1      the top's scan enable tree
+``scan_in``        in   2      bit 0 from ``scan_in[k]`` of the top, bit 1 from ``scan_out[0]``
+``scan_out``       out  2      bit 0 back into ``scan_in[1]``, bit 1 to ``scan_out[k]`` of the top
+``ctl_hold``       in   1      spine stage B (!adv), sampled into ``hold_q`` on every edge
+``op_data``        in   8      spine stage B, the step's exemplar operand (signed INT8)
+``ctl_mac``        in   1      spine stage B, the step multiplies and accumulates
+``ctl_first``      in   1      spine stage B, first mac step of a map (load instead of add)
+``ctl_load``       in   1      spine stage B, v = 0 of a slice (active slice loads the next)
+``ctl_drain``      in   1      spine stage B, the step shifts this tile's accumulators
+``feed_valid``     in   1      feeder spine stage, ``feed_data`` carries a chunk
+``feed_row``       in   1      feeder spine stage, response row p of the chunk
+``feed_data``      in   64     feeder spine stage, eight search bytes, byte 0 in bits 7:0
+``res_valid``      out  1      one-cycle pulse per drained value, to the result spine stage
+``res_data``       out  32     the drained value (signed INT32), with ``res_valid``
+=================  ===  =====  ===================================================================
+
+3. Feature stream
+=================
+
+3.1 Beats and maps
+------------------
+
+A beat is transferred at a rising edge of ``clk`` where ``s_feat_tvalid`` and ``s_feat_tready`` are both
+high. A beat carries 32 bytes, byte 0 in bits 7:0, in the layout of Winkle-RME specification, section
+2.3. ``s_feat_tuser`` carries the track in bits 8:2 and the kind in bits 1:0. The kinds are given in the
+following table.
+
+====  ==========  =====  ====================================
+Kind  Map         Beats  Position in its target
+====  ==========  =====  ====================================
+0     scale 0     1,764  S0
+1     scale 1     1,764  S1
+2     scale 2     1,764  S2
+3     exemplar    144    E, always the start of a new target
+====  ==========  =====  ====================================
+
+A map's length comes from the kind on its first beat, and the TUSER of its later beats is ignored.
+TLAST must be 1 on a map's last beat and 0 on every other beat. Any difference flags the map, and the map
+is still consumed to its count. A TLAST that comes one beat late therefore flags two maps, the one whose
+last beat lacks it and the next one, whose first beat carries it.
+
+3.2 Targets
+-----------
+
+A target is an exemplar followed by scales 0, 1 and 2 (positions E, S0, S1 and S2). The loader assembles
+targets by the following rules:
+
+- A kind-3 map always opens a new target. If the current target still expects a scale, it is first
+  closed with phantom maps for its missing positions, and each phantom map is flagged.
+- A scale map that arrives where an exemplar is expected gets a phantom exemplar first, which is flagged,
+  and then takes position S0.
+- A scale map takes the next position. It is flagged if its kind differs from the scale of that
+  position, or if its track differs from the track that opened the target (the exemplar's, or for a
+  phantom exemplar the scale map's).
+
+A phantom map writes nothing but is handed on as complete. Its words count as written and each of its
+rows takes its slot in turn, so the slot rings and the sequencer never lose step. It is computed like any
+other map, on whatever its slots hold, and it counts as a completed map in MAP_PERIOD.
+
+A target's record carries the OR of its maps' flags. A flagged record holds the track that opened the
+target and its error bit, and its score, position and scale are unspecified. Every flagged map sets
+STATUS.ERROR, no later than the flagged record leaves. The outcomes of the stream errors are given in the
+following table.
+
+=====================================  ============================================================
+Stream                                 Outcome
+=====================================  ============================================================
+TLAST on a beat before the last        the map is flagged and consumed to its count
+TLAST missing on the last beat         the map is flagged
+TLAST one beat late                    the map and the next map are flagged, in two targets if the
+                                       next map is an exemplar
+Scale map of the wrong kind            the map is flagged and takes the next position
+Scale map of the wrong track           the map is flagged, the record keeps the opening track
+Exemplar where a scale is expected     flagged phantoms close the current target, and the exemplar
+                                       opens the next target
+Scale map where an exemplar is         a flagged phantom exemplar opens the target with the map's
+expected                               track, and the map takes S0
+=====================================  ============================================================
+
+After a core reset the loader expects the first beat of a map at position E. A source that was in the
+middle of a target when the reset came should restart at a target boundary, or its remaining beats are
+framed and flagged by these rules.
+
+3.3 Ready
+---------
+
+``s_feat_tready`` is low while the slot that the next beat needs is not yet free, while the loader's
+write buffer is full, and while the core is in reset. A search beat waits in the write buffer when a
+feeder reads its SRAM in the same cycle, since the feeder's read wins. An exemplar beat holds the array
+for one cycle and is written in the port cycle that the hold frees.
+
+4. Result stream
+================
+
+A record is transferred at a rising edge of ``clk`` where ``m_res_tvalid`` and ``m_res_tready`` are both
+high. ``m_res_tvalid`` stays high and ``m_res_tdata`` stable until the record is taken. Records leave in
+the order in which their targets complete. The record FIFO holds two records. While it is full, the
+drain of a third map waits and the array holds, so backpressure stops the engine and then the feature
+stream. The record's bits are given in the following table.
+
+=====  =====================================================================
+Bits   Field
+=====  =====================================================================
+31:0   score P of the chosen scale, signed two's complement
+39:32  column position in quarter cells, 4j + q, signed 8 bits
+47:40  row position in quarter cells, 4i + q, signed 8 bits
+49:48  chosen scale, 0 to 2
+56:50  track
+62:57  zero
+63     error flag
+=====  =====================================================================
+
+The score and positions are computed as in Winkle-RME specification, section 6.
+
+5. Registers
+============
+
+5.1 Register map
+----------------
+
+The registers are 32 bits wide at byte addresses on ``apb_paddr[11:0]``, one word each. The register map
+is given in the following table.
+
+===============  ============  ==========  ============  ==================================================
+Address          Name          Access      Reset         Content
+===============  ============  ==========  ============  ==================================================
+0x000            ID            RO          0x524D_4501   identification
+0x004            CTRL          RW          0x0000_0000   bit 0 PAUSE, bit 1 IRQ_EN
+0x008            STATUS        RO, W1C     0x0000_0000   bit 0 ERROR (W1C), bit 1 BUSY, bit 2 HELD
+0x00C            MAP_PERIOD    RO          0x0000_0000   bits 15:0 last map period, bits 31:16 maps
+                                                         completed
+0x010            RECORDS       RO          0x0000_0000   bits 15:0 records sent, bits 31:16 flagged records
+                                                         sent
+0x014            INFLUENCE     RW          0x0000_0000   bits 15:0 influence a (UQ0.16)
+0x018            PENALTY       RW          0x0000_FFFF   bits 15:0 penalty p (UQ0.16)
+0x040 + 4i       WINDOW[i]     RW          0x0000_FFFF   bits 15:0 window entry w[i] (UQ0.16), i = 0 to 15
+===============  ============  ==========  ============  ==================================================
+
+Unused bits read 0 and ignore writes. ``apb_pstrb`` masks a write by byte. A write to a read-only register
+or bit is ignored and ends without error. An address outside the map, including 0x01C to 0x03C and
+0x080 and above, ends with PSLVERR = 1, reads 0 and has no effect. ``apb_paddr[1:0]`` and ``apb_pprot``
+are ignored.
+
+5.2 Fields
+----------
+
+The fields with behaviour beyond storage are described in the following table.
+
+==============================  ======================================================================
+Field                           Behaviour
+==============================  ======================================================================
+CTRL.PAUSE                      holds the array at the next decision, so every lane holds four edges
+                                later, and a drain in progress holds with it
+CTRL.IRQ_EN                     enables ``irq``
+STATUS.ERROR                    set by every flagged map, sticky, cleared by writing 1
+STATUS.BUSY                     1 from the first beat of a map that the loader accepts until that
+                                map's last value has been drained, for any map
+STATUS.HELD                     1 while PAUSE holds the array
+MAP_PERIOD[15:0]                clk cycles between the last steps of the last two maps, saturating at
+                                0xFFFF, counted from the end of the core reset for the first map
+MAP_PERIOD[31:16]               maps completed, phantom maps included, modulo 2^16
+RECORDS[15:0]                   records that left the result port, modulo 2^16
+RECORDS[31:16]                  flagged records that left the result port, modulo 2^16
+INFLUENCE, PENALTY, WINDOW      copied by the post-processor at the start of a target's first drain
+==============================  ======================================================================
+
+The last step of a map is counted when its 256th drained value reaches the post-processor. Both fields
+of MAP_PERIOD change in the same cycle, so one read returns a consistent pair, and the same holds for
+RECORDS. With no backpressure each interval between records equals the sum of the three map periods of
+the later record's target. A read of STATUS that follows the completed write of PAUSE = 1 returns
+HELD = 1, and one that follows the completed write of PAUSE = 0 returns HELD = 0.
+
+5.3 Access
+----------
+
+The bridge forwards each access to the core register file by a four-phase handshake through
+``rme_sync``. The request rises, the acknowledge rises, the request falls and the acknowledge falls, and
+the idle state on each side is its reset state. Address, write data, strobe and direction stay in
+``pclk`` registers for the whole handshake, and read data stays in core registers until the acknowledge
+falls. PREADY rises when the bridge sees the acknowledge, together with PRDATA and PSLVERR, and a new
+request waits until the bridge has seen the acknowledge fall. The number of wait states depends on the
+phase of the two clocks and is not fixed. The core performs the access in one ``clk`` cycle, which is
+the cycle that the rules of section 6 refer to. It acts only on a request that rises after it has seen
+the request low while its own reset status was clear, so that a request raised around a core reset is
+never performed late.
+
+``irq`` is IRQ_EN and ERROR, taken from a core register through ``rme_sync`` into a ``pclk`` register. It
+follows a change of either bit within a few ``pclk`` cycles.
+
+6. Collisions and resets
+========================
+
+6.1 Requests on one address or resource
+---------------------------------------
+
+Where two requests can meet on one register or resource, the outcome is given in the following table.
+Where the table says the order is free, either outcome is correct and a testbench must accept both.
+
+================================================  ===================================================
+Requests                                          Outcome
+================================================  ===================================================
+Write of 1 to STATUS.ERROR and a new flagged map  ERROR stays 1, the new error wins
+in the same core cycle
+Read of STATUS, MAP_PERIOD or RECORDS in the      the value before or after the update, order free,
+cycle that the engine updates it                  and the fields of one register always from one
+                                                  update
+Write of CTRL.PAUSE while the array runs          the array holds from the fourth edge after the
+                                                  decision that follows the write, with no step lost
+                                                  or repeated
+Write of WINDOW, INFLUENCE or PENALTY while a     the target in progress keeps its copy, the write
+target is in progress                             applies to the next target whose first drain
+                                                  starts after the write
+The same write in the cycle of the copy           applies to the next target
+Loader write and feeder read on one search SRAM   the feeder's read wins, the beat waits in the
+                                                  write buffer
+Loader write and exemplar reader on ``u_ebank``   the array holds one cycle and the write takes the
+                                                  port cycle that the hold frees
+Two APB accesses                                  performed one at a time, in APB order
+================================================  ===================================================
+
+6.2 Core reset alone
+--------------------
+
+While the core is in reset, ``s_feat_tready`` and ``m_res_tvalid`` are low, so no beat and no record is
+transferred. The reset reaches the core registers on the third or fourth rising edge of ``clk`` after
+``rst_n`` falls, and a beat transferred before then is lost with the rest of the core's state. A core
+reset clears every map in progress, the records in the FIFO, and all core registers, including CTRL,
+STATUS, the counters and the configuration registers, to their reset values.
+
+The core's reset status is stretched to at least 20 ``clk`` cycles after the synchronized reset ends, so
+that it spans three ``pclk`` periods, and is synchronized into the bridge. While the bridge sees it set,
+an APB access, including one already in flight, ends with PSLVERR = 1 and has no effect. An access that
+the core completed just before the reset began may instead end normally, and the order is free, since
+the reset clears the registers either way. An APB access that starts in the first ``pclk`` cycle after
+``rst_n`` rises ends with PSLVERR = 1 and no effect.
+A beat offered in the first ``clk`` cycle after ``rst_n`` rises waits for ``s_feat_tready``, which rises no
+earlier than the third rising edge after ``rst_n`` rises, and is then taken as the first beat of a map.
+``irq`` falls after the reset, since ERROR and IRQ_EN are cleared.
+
+6.3 APB reset alone
+-------------------
+
+An APB reset alone leaves the core running with its registers unchanged, and no access is replayed. The
+core ignores requests while its synchronized ``preset_n`` is low, and its synchronizer sees the reset
+within three ``clk`` cycles, well before the bridge's own registers reset two or three ``pclk`` cycles
+after ``preset_n`` falls. An access in flight when ``preset_n`` falls is therefore performed once or not
+at all, and the order is free. While the bridge is in reset PREADY, PSLVERR and ``irq`` are low. After the
+reset the bridge raises a request only once it sees the acknowledge low. An APB access that starts in the
+first ``pclk`` cycle after ``preset_n`` rises is extended by wait states until the bridge leaves reset,
+and is then performed normally.
+
+6.4 Both resets
+---------------
+
+With both resets asserted together the block starts as after power-up. Each domain leaves reset on its
+own clock, and an APB access ends with PSLVERR = 1 until the bridge sees the core's reset status clear.

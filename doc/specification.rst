@@ -1,0 +1,497 @@
+========================
+Winkle-RME specification
+========================
+
+1. Design
+=========
+
+Winkle-RME is the cross-correlation score-map engine of the tracking SoC. For each target it receives
+one 6x6x128 INT8 exemplar and three 21x21x128 INT8 search maps, one for each scale, computes the exact
+16x16 INT32 cross-correlation of each search map with the exemplar, weights it with a cosine window,
+finds and refines the peak, and after the third scale sends one 64-bit record. The method is the fully
+convolutional Siamese tracker scored over three scales (Towards real-time and energy efficient Siamese
+tracking, section 2.1), with the 128-channel, 8-bit final embedding of that paper's network (section 3).
+
+The engine is built in ASAP7 at 1.125 GHz as two levels. Eight instances of the correlation tile
+``rme_tile`` sit under the top ``rme_top``, which holds the nine SRAMs and every other unit. The names in
+the following table are fixed, and the RTL, the constraints and the sign-off configuration use them
+unchanged.
+
+==================  ============================================================================
+Item                Name
+==================  ============================================================================
+Levels              ``rme_top``, ``rme_tile`` (instances ``u_tile0`` to ``u_tile7``)
+SRAMs               ``u_ebank``, ``u_sbank0`` to ``u_sbank7``, each an ``rme_sram`` holding one
+                    ``fakeram7_256x256``
+Clocks              ``clk`` (core, 889 ps), ``pclk`` (APB, 5 ns, asynchronous to ``clk``)
+Resets              ``rst_n`` (core), ``preset_n`` (APB), active low, synchronized by ``rme_sync``
+Modes               ``func`` (``scan_en`` = 0), ``shift`` (``scan_en`` = 1, both clocks at 10 ns)
+Clock gate          ``rme_clock_gate`` (ASAP7 ICG cell, test enable from ``scan_en``)
+Sizing parameter    ``LANES`` per tile, 32 planned, 16 accepted
+==================  ============================================================================
+
+The units and their planned sizes are listed in the following table. The sizes are estimates, and the
+cell count of each unit will be taken from the first synthesis and recorded in runs/.
+
+=================  =====  ==============================================================  =======
+Unit               Level  Function                                                        Cells
+=================  =====  ==============================================================  =======
+Loader             top    Accepts the feature stream, checks framing, writes each beat    1,000
+                          into its slot
+Exemplar reader    top    Reads ``u_ebank`` on every advancing step and selects the         600
+                          operand byte
+Feeders            top    One read engine per search SRAM, a word register, chunking and   5,200
+                          the rotation to the tile rows
+Spine pipeline     top    Operand and advance stages A and B, one stage on each feed and   2,500
+                          result path, repeaters
+Post-processor     top    Window, peak, refinement, penalty, scale choice, record FIFO     5,000
+Sequencer          top    Step counters, feed schedule, advance decision, drain,           1,700
+                          register file, APB bridge
+Correlation tile   tile   Input registers, two slice machines, 32 lanes, result drain     27,000
+=================  =====  ==============================================================  =======
+
+2. Computation
+==============
+
+2.1 Response
+------------
+
+The response of one scale is R[i][j] = sum over u, c, v of Z[u][v][c] x X[i+u][j+v][c], with i and j in
+0..15, u and v in 0..5 and c in 0..127. Z is the exemplar and X the search map, both indexed by row,
+column and channel. The largest magnitude is 4,608 x 128 x 128 = 75,497,472, below 2^27, so the INT32 accumulators
+never saturate. The extremes are +75,497,472 (all operands -128) and -74,907,648 (127 against -128).
+
+2.2 Step order
+--------------
+
+One step broadcasts one exemplar operand Z[u][v][c] to all 256 lanes, and lane (i, j) multiplies it by
+X[i+u][j+v][c]. Steps run with u outermost, c in the middle and v innermost, so a map takes
+6 x 128 x 6 = 4,608 steps. Tile t holds response rows 2t and 2t + 1 (p = 0 and 1), with 16 lanes each, and
+lane j of a row computes column j.
+
+Because v is innermost, the 16 lanes of response row i need the 21 bytes X[i+u][0..20][c] for each (u, c).
+These bytes are a slice. At v = 0 the row's active slice register loads the next slice, and on each
+following step it shifts by one byte toward byte 0, so that byte j is lane j's search operand. Each
+response row needs one slice every six steps.
+
+2.3 Stream layout
+-----------------
+
+Exemplar and search maps use one layout. Rows arrive in order. Within a row the byte offset is
+width x channel + column, so the columns of one channel are contiguous. Bytes are packed 32 to a beat with
+byte 0 in bits 7:0. The sizes that follow from this are given in the following table.
+
+=========  =====  =========  =========  ==========  ======================================
+Map        Width  Row bytes  Row beats  Map beats   Operand address in row
+=========  =====  =========  =========  ==========  ======================================
+Exemplar   6      768        24         144         Z[u][v][c] at byte 6c + v
+Search     21     2,688      84         1,764       slice c at bytes 21c to 21c + 20
+=========  =====  =========  =========  ==========  ======================================
+
+Exemplar operand Z[u][v][c] is therefore byte (6c + v) & 31 of word (6c + v) >> 5 of exemplar row u. A
+target is 144 + 3 x 1,764 = 5,436 beats.
+
+3. Banks and slot rings
+=======================
+
+Each SRAM is a ``fakeram7_256x256`` of 256 words of 256 bits, one beat a word. Rows are stored in slots,
+and the slots of each SRAM are used as a ring. The organization is given in the following table.
+
+=============================  =====  ============  ==========  ================================
+SRAM                           Slots  Words a slot  Words used  Row placement
+=============================  =====  ============  ==========  ================================
+``u_ebank``                    10     24            240 of 256  row u in slot (first + u) mod 10
+``u_sbank0`` to ``u_sbank7``   3      84            252 of 256  row r in ``u_sbank(r mod 8)``,
+                                                                next slot of that ring
+=============================  =====  ============  ==========  ================================
+
+A slot is free once the last phase that reads it has ended. Phase u of a map is the 768 steps with that
+value of u. Search row r of a map is last read in phase min(r, 5) of that map, and exemplar row u in
+phase u of the target's third map. An exemplar occupies six slots, so the four spare slots take the next
+exemplar's rows 0 to 3 at once, and its rows 4 and 5 take the slots that phases 0 and 1 of the third map
+free. Any 16 consecutive search rows fall exactly two in each search SRAM, so the reads of one phase are
+balanced over the eight SRAMs.
+
+4. Feeding the tiles
+====================
+
+In phase u, row p of tile t reads search row 2t + p + u from ``u_sbank((2t + p + u) mod 8)``. Each feeder
+therefore serves two rows, belonging to tiles t and t + 4 with the same p, and the rotation changes only
+at phase boundaries. Each response row sees one continuous byte stream. For each map and each u = 0 to 5
+it carries the 2,688 bytes of the row that the phase reads. Slice n of that stream, counted from reset,
+starts at stream byte 21n. Since 2,688 = 128 x 21 = 84 x 32, phases and maps join without gaps.
+
+A feeder reads one 256-bit word into its word register and sends it as four 64-bit chunks on consecutive
+steps (chunk k holds bytes 8k to 8k + 7). The feed runs in frames of eight steps. Each feeder reads for its
+first row at frame step 0 and for its second at frame step 4. Tiles 0 to 3 take p = 0 chunks in frame
+steps 1 to 4 and p = 1 chunks in steps 5 to 7 and step 0 of the next frame. Tiles 4 to 7 take them the
+other way round. A frame carries the next word for every row or for none. A phase has 96 frames for its
+84 words, which leaves 12.5 % slack.
+
+The sequencer keeps a shadow of each row's stream (words sent and slices loaded). It sends a word only
+when the tile's chunk buffer has room, and issues a slice load only when the slice is sure to be in the
+tile's next-slice register. The chunk buffer holds eight chunks per row. The aligner fills the next-slice
+register from the buffer head (21 bytes at byte offset 0 to 7 of the four head chunks) as soon as the
+register is empty and the bytes are present.
+
+5. Array, advance and freeze
+============================
+
+5.1 Array registers
+-------------------
+
+The array is every register that carries a step: the bank read ports, the operand and feed registers of
+the top and the spine, and the input registers, slice registers and lanes of the tiles. Every array
+register updates only on an advancing edge, so a stall neither drops nor repeats a step. The decision
+register ``adv`` of the sequencer is depth 0. It is copied at depth 1 (spine stage A, at the bank
+block), depth 2 (spine stage B, one copy per facing tile pair, driving ``ctl_hold`` = !adv) and depth 3
+(the tile input register ``hold_q``, and the local copies that enable every array register of the top).
+
+The fixed latencies are given in the following table, in clock edges counted from the bank read and
+from the decision.
+
+==================  ===================================================================  =====  ===========
+Path                Registers                                                            Edges  Requirement
+==================  ===================================================================  =====  ===========
+Exemplar operand    bank read, operand register, spine A, spine B, tile input register,  5      at most 5
+                    lane operand register
+Stall               decision, spine A, spine B, tile input register, lanes hold          4      at most 4
+==================  ===================================================================  =====  ===========
+
+The ``ctl_mac``, ``ctl_first``, ``ctl_load`` and ``ctl_drain`` bits travel with the operand through the
+same stages.
+
+5.2 Bank ports
+--------------
+
+The clock enable, write enable and address of all nine SRAMs come from a depth-2 copy beside the bank
+block. A read is issued at edge E only if edge E + 1 advances, and the register that captures its data
+at E + 1 is an array register. When no read is issued the port is free for a loader write. The following
+table follows a one-cycle hold decided at edge D.
+
+=======  ========================================================================================
+Edge     Event
+=======  ========================================================================================
+D        ``adv`` loads 0
+D + 1    stage A loads the hold
+D + 2    stage B and the depth-2 copy at the bank block load the hold, so the SRAM controls
+         for the next edge carry no read
+D + 3    the exemplar port takes the loader's write, and ``hold_q`` and the top's local copies
+         load the hold
+D + 4    every array register holds, and the port reads the held step's address again
+D + 5    the operand register loads the word of its own step
+=======  ========================================================================================
+
+The operand register therefore never captures the read data of a cycle without a read, and the result
+does not depend on what the SRAM model drives when ``ce_in`` is low.
+
+5.3 Step descriptor
+-------------------
+
+The sequencer computes the whole step descriptor when it decides: the exemplar word and byte select,
+the feeders' reads and chunk selects, and the control bits. The descriptor travels down an
+always-clocked pipeline from depth 0 to depth 2 beside ``adv`` and drives the SRAM ports at depth 2.
+A held step is decided again at the next edge, so its descriptor is sent again.
+
+5.4 Step kinds and holds
+------------------------
+
+The sequencer issues three kinds of step. MAC steps (4,608 a map) multiply and accumulate. DRAIN steps
+(256 a map) shift the accumulators toward the output, with tile t shifting in drain steps 32t to
+32t + 31, so values leave in raster order. FILL steps advance with neither, only to move the feed ahead,
+for example before the first map.
+
+The sequencer holds the array (``adv`` = 0) for the following causes:
+
+- the PAUSE bit is set,
+- the loader has an exemplar beat whose slot is free (the beat is written in the port cycle that the
+  hold frees),
+- the feed frame of a MAC step needs a search word that is not yet written,
+- a drain would start while the post-processor cannot take the whole map,
+- there is nothing to do.
+
+The presence of a search word is judged from the loader's position in the stream, since the stream
+is in order.
+
+5.5 Tile stages
+---------------
+
+Every tile input is first captured in a tile input register, and every tile output comes from a
+register. The tile's stages are given in the following table.
+
+=====  ===================================================================================
+Stage  Registers
+=====  ===================================================================================
+T0     input registers (``hold_q`` on every edge, the rest as array registers)
+T1     lane operand register, and each row's active slice register (load: active takes the
+       next slice, else mac: shift one byte toward byte 0, else hold)
+T2     product register (operand x slice byte j, 8 x 8 signed to 16 bits)
+T3     accumulator (32 bits), which shifts along the chain on drain, and otherwise on mac
+       loads (first ? 0 : acc) + sign-extended product
+=====  ===================================================================================
+
+The drain chain starts at lane 0 of row 0, runs through lanes 1 to 15 of row 0 and then lanes 0 to 15 of
+row 1, and shifts in zeros at the tail. ``res_data`` and ``res_valid`` load from the chain head at the
+drain edge, so ``res_valid`` is a one-cycle pulse per value. Lanes and slice registers are clocked through
+``rme_clock_gate``, whose enable comes from ``hold_q`` and the step kind.
+
+5.6 Assertions
+--------------
+
+The RTL carries the following assertions:
+
+- in the top, every lane holds exactly on the fourth edge after the decision, checked as the depth-3
+  copies equal to ``adv`` delayed by three edges,
+- in the top, the operand register only ever loads the word read for its own step,
+- in the tile, the chunk buffer never overflows, and the next slice is full whenever ``ctl_load`` arrives.
+
+6. Post-processing
+==================
+
+6.1 Arithmetic
+--------------
+
+The post-processor uses exact integer arithmetic. The window table w[0..15], the influence a and the
+penalty p are UQ0.16 (16-bit unsigned, value / 65,536), and rhu(x) = floor(x + 1/2). Every operand of rhu
+below is a non-negative integer divided by 2^16, so rhu(x / 2^16) is (x + 2^15) >> 16.
+
+- The window is W[i][j] = rhu(w[i] x w[j] / 2^16), and the window loss g[i][j] = a - rhu(a x W[i][j] / 2^16).
+- The score is s[i][j] = R[i][j] - rhu(\|R[i][j]\| x g[i][j] / 2^16). The loss lowers the score whatever
+  the sign of R.
+- The peak is the first maximum of s in raster order (i, then j).
+- The peak is refined on each axis from its neighbours s- and s+ on that axis, as in section 6.2.
+- Scales 0 and 2 are penalized to P = S - rhu(\|S\| x (2^16 - p) / 2^16), where S is the peak score of the
+  scale. Scale 1 keeps P = S.
+- The highest P wins. A tie goes to scale 1, and then to the lower scale index.
+- The record carries the winner's P, its scale and its refined row and column.
+
+Since g never exceeds a, the score stays within [2R, R] for negative R and [0, R] for positive R. The
+score therefore lies in [-149,815,296, 75,497,472], and P with p = 0 in [-299,630,592, 75,497,472], so
+both fit in 32 bits. The products \|R\| x g and \|S\| x (2^16 - p) need 44 bits.
+
+6.2 Peak refinement
+-------------------
+
+With n = s+ - s- and d = 2(2 s0 - s- - s+), the vertex of the parabola through the three scores lies n / d
+cells from the peak, and 4n / d quarter cells. The offset q in quarter cells takes the sign of n, and its
+magnitude is given in the following table, which rounds halves away from zero without a divider.
+
+=====================  =====
+Condition              \|q\|
+=====================  =====
+8\|n\| < d             0
+d <= 8\|n\| < 3d       1
+8\|n\| >= 3d           2
+=====================  =====
+
+The row position in quarter cells is 4i + q of the row axis, and the column position 4j + q of the
+column axis. On an axis where the peak lies on the edge (index 0 or 15), q is 0 on that axis. Since the
+peak is the first maximum, s- < s0 and s+ <= s0, so d > 0 at every peak with two neighbours and \|n\| <= d / 2,
+which keeps \|q\| at 2 or less. For example s- = 0, s0 = 10 and s+ = 8 give n = 8 and d = 24, a vertex at
++1.33 quarter cells, and q = +1.
+
+6.3 Configuration and drain
+---------------------------
+
+The post-processor loads its own copy of the window, influence and penalty with the first value of a
+target's first map. A register write that the core has performed before that cycle applies to that
+target, and a later one to the next target. A drain starts only if the post-processor can take the whole
+map, which means that its pipeline is free and, for a third map, that its two-entry record FIFO has room.
+One line of scores is buffered to give the neighbours on the row axis.
+
+7. Throughput
+=============
+
+The map period is the interval in ``clk`` cycles between the last steps of two consecutive maps, where
+the last step of a map is counted when its 256th drained value reaches the post-processor. The longest
+period with 32 lanes and a continuous input stream is built up in the following table.
+
+==================================================================  ======
+Item                                                                Cycles
+==================================================================  ======
+Compute steps                                                       4,608
+Wait for the first beat of row 15 of the next map (7 x 84 + 1),     589
+with the 256-step drain inside it
+Exemplar writes, 144 a target, in one map of three                  144
+Restart and pipeline fill                                           about 15
+Longest map period                                                  about 5,360
+==================================================================  ======
+
+While map m computes, rows 0 to 4 of map m + 1 are written into the slots that phases 0 to 4 of map m
+free, and rows 5 to 7 into the spare third slots of ``u_sbank5`` to ``u_sbank7``. Row 8 needs the slot
+of row 8 of map m, which is read until the map ends, so rows 8 to 20 are written after it. Phase 0 needs
+the first words of rows 0 to 15, and the first beat of row 15 arrives after the 7 x 84 beats of rows 8 to
+14. The period target is 6,200 cycles, which leaves 13 % margin. The mean period is about 5,260, since the
+exemplar writes fall in one map of three.
+
+At 1.125 GHz a period of 6,200 cycles lets 384 maps (128 tracks of three scales) finish in
+384 x 6,200 x 0.889 ns = 2.12 ms, within the 2.5 ms budget of a 120 fps frame. At 16 lanes each tile makes
+two passes and each lane keeps one accumulator per pass, so a single raster drain still runs at the end
+of the map. Compute then takes 9,216 cycles and the period is about 9,970 against a target of 10,800.
+
+The testbench's sustained-workload run (``+test=workload``) streams at least three targets with no gaps
+and no backpressure, and prints ``FIGURE map_period N``, the longest of six consecutive periods after the
+first map, read from the MAP_PERIOD register. The measured figure comes from that run and is recorded
+in runs/. The locked goal is ``bench_map_period`` at most 6,200.
+
+8. Floorplan
+============
+
+8.1 Tile
+--------
+
+The tile is a rectangle of 1.5:1 at 58 % utilization. For a cell area A its width is
+sqrt(1.5 x A / 0.58) and its height two thirds of that. The planned 92 x 61 um (5,612 um^2) holds
+3,255 um^2 of cells, 0.12 um^2 per cell for 27,000 cells. The cell area and the final size come from the
+first synthesis of ``rme_tile``, and the floorplan script derives the size from it.
+
+All 119 ports lie on the south edge (R0), which is 92 um long. The input registers and the two slice
+machines (chunk buffer, aligner and slice registers for each response row) run along that edge. Behind
+them the lanes stand in two bands of 16, with lane j and byte j of its slice register in column j, so the
+slice shift runs between neighbours. The tile routes on M1 to M6, and its supply pins are M6 straps.
+
+8.2 Top
+-------
+
+The top is a rectangle of about 1.4:1 with a 40 x 40 um keep-out on the south edge, centred a third of
+the way in from the west corner. East of the keep-out the die must hold the keep-out's east half (20 um),
+a clearance c of 12 um, three tiles with two 12 um channels and a die margin m of 5 um. The centre is at
+W / 3, so the east side is two thirds of W, and W = 1.5 x (20 + c + 3 x tile width + 2 x 12 + m). The
+height is W / 1.4. The floorplan script computes these from the real tile size. The planned values for a
+92 x 61 um tile are given in the following table.
+
+=======================================  ==============================================
+Quantity                                 Planned value
+=======================================  ==============================================
+Die width W                              1.5 x (20 + 12 + 300 + 5) = 505.5 um
+Die height H                             505.5 / 1.4 = 361.1 um
+Keep-out                                 x 148.5 to 188.5 um, y 0 to 40 um
+``u_tile4`` to ``u_tile7`` (MX)          west edges at x = 44.5, 200.5, 304.5 and 408.5 um,
+                                         y 5 to 66 um
+``u_tile0`` to ``u_tile3`` (R0)          the same west edges, y 295.1 to 356.1 um
+Spine between the rows                   y 66 to 295.1 um, 229.1 um tall
+West strips                              x 5 to 44.5 um (39.5 um)
+Gap between ``u_tile0`` and ``u_tile1``  x 136.5 to 200.5 um (64 um)
+=======================================  ==============================================
+
+The south row is mirrored (MX) so its ports face north, and the north row is placed R0 with its ports
+facing south, so both rows face the spine. ``u_tile4`` and ``u_tile5`` stand 12 um from the keep-out. The
+north row leaves the same gap above it, which holds the sequencer and the APB bridge next to the APB pins.
+The west strips hold the loader's input stage by the feature pins, and the post-processor sits at the
+east end of the spine by the result pins.
+
+The bank block lies at the centre of the spine. The search SRAMs (33.25 x 84 um each, with all pins on one
+long side) stand in two rows of four in facing pairs (MY and R0), with the feeder logic in the channels
+between the pin edges, and ``u_ebank`` with the exemplar reader at the west end. The two rows are 168 um
+tall, which leaves 61 um of the spine for the feed buses and the spine registers above and below them.
+The channel widths come from the top's floorplan run. The feed buses run east and west on M4 and M6 and
+drop to the tile pins on M5 and M7.
+
+Operand and advance stage A sits at the bank block and stage B by each pair of facing tiles. With the bank
+block at x = 253 um, the farthest pair (``u_tile3`` and ``u_tile7``, centred at x = 454.5 um) is 201.5 um
+away, and stage B reaches the farthest tile pin within half the spine height and half a tile width
+(115 + 46 um). Both hops stay below the 250 um allowed for one cycle. The keep-out pushes ``u_tile5`` to
+``u_tile7`` east, so ``u_tile7`` sets the spine hop.
+
+8.3 Layers and power
+--------------------
+
+The top routes signals on M1 to M7. M8 and M9 carry a power mesh over the whole die, the keep-out
+included, and nothing else crosses the keep-out. The 3 % IR-drop limit is divided between the levels,
+since their drops add. The tile gets 1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV), measured from
+feed points on M9 at the SoC's bump pitch. Each SRAM is modelled at 4 mW, 36 mW for the nine. The drops
+come from the sign-off run of each level, and they are estimates since they rest on that SRAM model.
+
+9. Clocks, resets and test
+==========================
+
+9.1 Clocks
+----------
+
+The clocks are given in the following table. The two clocks are asynchronous to each other.
+
+=========  ==========  ==========  ======================================================
+Clock      ``func``    ``shift``   Loads
+=========  ==========  ==========  ======================================================
+``clk``    889 ps      10 ns       every core register, the nine SRAMs, the eight tiles
+``pclk``   5 ns        10 ns       the APB bridge and the ``irq`` register
+=========  ==========  ==========  ======================================================
+
+Timing is closed at SS, 0.63 V, 100 C, with 27 ps setup and 8 ps hold uncertainty and 5 % OCV. The SRAM
+has only a typical view, so its clock-to-output of 218 ps carries a 10 % derate to 240 ps. The operand
+path from the SRAM then has 889 - 27 - 240 = 622 ps, about 550 ps after OCV and the setup of the operand
+register, for the byte select and the wire. Each spine hop is one cycle over at most about 250 um. The
+accumulate loop is one 32-bit adder between two registers. LVT is the default flavour, and SLVT, at most
+28 % of the cells at each level, is kept for the accumulate loop and the spine hops.
+
+The core-domain skew is at most 100 ps, measured flat across the top and the tiles. The tile's clock tree
+is built in its own run, and the top's tree balances the insertion delay that the tile's timing view
+gives. The skew, the slack and the SLVT share of each level come from its sign-off run. The port budgets leave the following times inside the block.
+
+====================  ========  ================  ===================================
+Interface             Clock     Input or output   Time left inside the block
+====================  ========  ================  ===================================
+Feature stream        ``clk``   356 ps            889 - 356 - 27 = 506 ps
+Result stream         ``clk``   445 ps            889 - 445 - 27 = 417 ps
+APB and ``irq``       ``pclk``  2.25 ns           5,000 - 2,250 - 27 = 2,723 ps
+====================  ========  ================  ===================================
+
+9.2 Crossings
+-------------
+
+The only crossings between the clocks are the APB bridge and the levels that go with it. Each passes
+through one ``rme_sync`` (two flip-flops, no reset), as listed in the following table. Address, data,
+strobe and direction are held stable in ``pclk`` registers for the whole handshake, and read data is held
+in core registers until the acknowledge falls, so these buses need no synchronizer.
+
+=======================  ==============  ===============  =======================================
+Signal                   From            To               Use
+=======================  ==============  ===============  =======================================
+``bus_req``              ``pclk``        ``clk``          request level of the handshake
+``bus_ack``              ``clk``         ``pclk``         acknowledge level, qualifies read data
+``core_reset_status``    ``clk``         ``pclk``         core in reset, stretched to 20 cycles
+``irq_level``            ``clk``         ``pclk``         IRQ_EN and ERROR, into the ``irq`` register
+``preset_n``             pin             ``clk``          the core ignores requests while it is low
+=======================  ==============  ===============  =======================================
+
+9.3 Resets
+----------
+
+Each raw reset goes only through ``rme_sync`` and is then used synchronously. Control registers reset.
+Wide datapath registers (products, accumulators, slices, words) have no reset, since they never reach an
+output before they are written. The behaviour of each reset alone is given in Winkle-RME interface,
+section 6.
+
+9.4 Scan
+--------
+
+Scan is full scan with every register replaced by a scan flip-flop. ASAP7's scan flip-flops have only an
+inverted output, so the chains invert, and the flow replaces the flip-flops after the floorplan and
+stitches them by placement. Each tile has two chains. Top chain k (0 to 7) runs from ``scan_in[k]``
+through a top segment and the two chains of ``u_tile<k>`` to ``scan_out[k]``. Chain 8 holds the ``pclk``
+domain. No chain ends on the first stage of a synchronizer. Every register group with an enable has a
+clock gate with a test enable (lanes, slice registers, feeder words and post-processor stages). The
+chain lengths come from the flow's stitching step and are checked by the scan shift simulation.
+
+10. Verification
+================
+
+The reference model (``model/rme_model.py``) computes the responses both in the array's step order and
+in a direct form and checks them equal, applies the post-processing of section 6, parses a beat stream
+with the rules of Winkle-RME interface, section 3, and packs the records. The fixed cases in tests/cases
+carry hand-computed records that the generator checks against the model, and
+``python3 model/rme_model.py records FILE`` prints the records of any beat file in the same format. The
+testbench is written from this specification and compares every record with the model. Its runs are listed in the following table.
+
+=====================  =======================================================================
+Run                    Content
+=====================  =======================================================================
+``+test=workload``     continuous stream of at least three targets, map period figure
+``+test=gaps``         random input gaps, output backpressure and pauses on every cycle position
+``+test=errors``       early, late and missing TLAST, wrong kind, wrong track, missing maps
+``+test=resets``       each reset alone in mid-traffic and during an access, a 4-cycle core
+                       reset, an access in the first cycle after each reset
+``+test=config``       register writes during the third drain under pause and backpressure
+``+test=extremes``     the fixed cases of tests/cases
+``+test=regs``         register access, strobes, read-only and unmapped addresses
+=====================  =======================================================================
