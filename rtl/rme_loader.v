@@ -1,0 +1,502 @@
+// ============================================================================
+// rme_loader.v  Feature stream framing and bank writes
+// ============================================================================
+
+module rme_loader (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    // Feature stream
+    input  wire         s_valid,
+    input  wire [255:0] s_data,
+    input  wire [8:0]   s_user,
+    input  wire         s_last,
+    output wire         s_ready,
+
+    // Bank reads decided for the next port cycle but one (depth 0)
+    input  wire         search_read0,
+    input  wire         exemplar_read0,
+
+    // Slot releases, counted modulo 8 per search bank and 16 for u_ebank
+    input  wire [23:0]  search_release,
+    input  wire [3:0]   exemplar_release,
+
+    // Hold request for an exemplar write
+    output reg          hold_request,
+
+    // Bank writes for the next port cycle
+    output wire [7:0]   search_write,
+    output wire         exemplar_write,
+    output wire [7:0]   write_addr,
+    output wire [255:0] write_data,
+
+    // Map descriptor queue, entry i in the bits of index i
+    output wire [2:0]   map_tail,
+    input  wire [2:0]   map_head,
+    output wire [15:0]  map_ebase,
+    output wire [63:0]  map_sbase,
+    output wire [7:0]   map_pos,
+    output wire [27:0]  map_track,
+    output wire [3:0]   map_flag,
+
+    // Stream position (search map being written, beats written)
+    output reg  [2:0]   pos_map,
+    output reg  [10:0]  pos_beats,
+
+    output wire         busy,
+    output reg          stream_error
+);
+
+    localparam [1:0] S_IDLE    = 2'd0;
+    localparam [1:0] S_MAP     = 2'd1;
+    localparam [1:0] S_PHANTOM = 2'd2;
+
+    localparam [1:0] P_EXEMPLAR = 2'd0;
+
+    // ------------------------------------------------------------------------
+    // Input buffer
+    // ------------------------------------------------------------------------
+
+    // Two entries. An entry is freed when its write is granted and is kept
+    // one more cycle as the write data of that port cycle.
+    reg [1:0]   entry_valid;
+    reg [8:0]   entry_user [0:1];
+    reg [1:0]   entry_last;
+    reg         write_ptr;
+    reg         read_ptr;
+    reg         data_sel;
+    reg [255:0] entry_data0;
+    reg [255:0] entry_data1;
+
+    wire push  = s_valid & s_ready;
+    wire grant;
+    wire pop   = grant;
+
+    assign s_ready = ~(entry_valid[0] & entry_valid[1]);
+
+    wire entry_clk0;
+    wire entry_clk1;
+
+    rme_clock_gate u_entry_gate0 (
+        .clk         (clk),
+        .enable      (push & ~write_ptr),
+        .test_enable (scan_en),
+        .gclk        (entry_clk0)
+    );
+
+    rme_clock_gate u_entry_gate1 (
+        .clk         (clk),
+        .enable      (push & write_ptr),
+        .test_enable (scan_en),
+        .gclk        (entry_clk1)
+    );
+
+    always @(posedge entry_clk0) begin
+        entry_data0 <= s_data;
+    end
+
+    always @(posedge entry_clk1) begin
+        entry_data1 <= s_data;
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            entry_user[write_ptr] <= s_user;
+            entry_last[write_ptr] <= s_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entry_valid <= 2'b00;
+            write_ptr   <= 1'b0;
+            read_ptr    <= 1'b0;
+            data_sel    <= 1'b0;
+        end else begin
+            if (push)
+                write_ptr <= ~write_ptr;
+            if (pop) begin
+                read_ptr <= ~read_ptr;
+                data_sel <= read_ptr;
+            end
+            if (push)
+                entry_valid[write_ptr] <= 1'b1;
+            if (pop)
+                entry_valid[read_ptr] <= 1'b0;
+        end
+    end
+
+    // Head of the buffer. TUSER and TLAST of the head are kept in registers
+    // of their own, loaded when the head changes, to keep the buffer's read
+    // multiplexer out of the framing logic.
+    wire       head_valid = entry_valid[read_ptr];
+    wire       next_read  = pop ? ~read_ptr : read_ptr;
+    wire       head_new   = push & (write_ptr == next_read);
+    reg  [8:0] head_user;
+    reg        head_last;
+
+    always @(posedge clk) begin
+        head_user <= head_new ? s_user : entry_user[next_read];
+        head_last <= head_new ? s_last : entry_last[next_read];
+    end
+
+    wire [1:0] head_kind  = head_user[1:0];
+    wire [6:0] head_track = head_user[8:2];
+
+    assign write_data = data_sel ? entry_data1 : entry_data0;
+
+    // ------------------------------------------------------------------------
+    // Port reads of the coming cycle (depth-1 copies)
+    // ------------------------------------------------------------------------
+
+    reg search_read1;
+    reg exemplar_read1;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            search_read1   <= 1'b0;
+            exemplar_read1 <= 1'b0;
+        end else begin
+            search_read1   <= search_read0;
+            exemplar_read1 <= exemplar_read0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot rings
+    // ------------------------------------------------------------------------
+
+    // Release counts and the queue head come from the sequencer and are
+    // registered here first. A count one cycle old only frees a slot later.
+    reg [23:0] search_release_q;
+    reg [3:0]  exemplar_release_q;
+    reg [2:0]  map_head_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            search_release_q   <= 24'd0;
+            exemplar_release_q <= 4'd0;
+            map_head_q         <= 3'd0;
+        end else begin
+            search_release_q   <= search_release;
+            exemplar_release_q <= exemplar_release;
+            map_head_q         <= map_head;
+        end
+    end
+
+    reg [1:0]  search_ptr   [0:7];
+    reg [2:0]  search_alloc [0:7];
+    reg [3:0]  exemplar_ptr;
+    reg [3:0]  exemplar_alloc;
+    wire [7:0] search_free;
+    wire [15:0] search_ptr_flat;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_ring
+            wire [2:0] in_use = search_alloc[b] - search_release_q[3 * b +: 3];
+            assign search_free[b] = (in_use < 3'd3);
+            assign search_ptr_flat[2 * b +: 2] = search_ptr[b];
+        end
+    endgenerate
+
+    wire [3:0] exemplar_in_use = exemplar_alloc - exemplar_release_q;
+    wire       exemplar_free   = (exemplar_in_use < 4'd10);
+
+    // ------------------------------------------------------------------------
+    // Map descriptor queue
+    // ------------------------------------------------------------------------
+
+    reg [3:0]  queue_ebase [0:3];
+    reg [15:0] queue_sbase [0:3];
+    reg [1:0]  queue_pos   [0:3];
+    reg [6:0]  queue_track [0:3];
+    reg [3:0]  queue_flag;
+    reg [2:0]  queue_tail;
+
+    // Registered, so one cycle late after a push or a retire. Two pushes
+    // are always many cycles apart.
+    wire [2:0] queue_used = queue_tail - map_head_q;
+    reg        queue_room;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            queue_room <= 1'b0;
+        else
+            queue_room <= (queue_used < 3'd4);
+    end
+
+    assign map_tail = queue_tail;
+    assign map_flag = queue_flag;
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_queue
+            assign map_ebase[4 * q +: 4]  = queue_ebase[q];
+            assign map_sbase[16 * q +: 16] = queue_sbase[q];
+            assign map_pos[2 * q +: 2]    = queue_pos[q];
+            assign map_track[7 * q +: 7]  = queue_track[q];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Framing state
+    // ------------------------------------------------------------------------
+
+    reg [1:0] state;
+    reg       map_exemplar;
+    reg [4:0] row;
+    reg [6:0] word;
+    reg [1:0] next_pos;        // 0 exemplar, 1..3 scales 0..2
+    reg [6:0] target_track;
+    reg [3:0] target_ebase;
+    reg       target_flag;
+    reg [1:0] current_entry;
+    reg       phantom_exemplar;
+    reg       phantom_open;
+    reg       request_done;
+    reg [7:0] next_addr;
+
+    // ------------------------------------------------------------------------
+    // Beat decode at the head of the buffer
+    // ------------------------------------------------------------------------
+
+    wire [2:0] bank       = row[2:0];
+    wire       row_start  = (word == 7'd0);
+    wire       slot_ok    = ~row_start | (map_exemplar ? exemplar_free : search_free[bank]);
+    wire       port_ok    = map_exemplar ? ~exemplar_read1 : ~search_read1;
+    wire       last_beat  = map_exemplar ? (row == 5'd5 && word == 7'd23)
+                                         : (row == 5'd20 && word == 7'd83);
+    wire       last_error = (head_last != last_beat);
+
+    reg  [7:0] row_base;
+
+    always @(*) begin
+        if (map_exemplar)
+            row_base = {exemplar_ptr, 4'd0} + {1'b0, exemplar_ptr, 3'd0};
+        else
+            case (search_ptr[bank])
+                2'd1:    row_base = 8'd84;
+                2'd2:    row_base = 8'd168;
+                default: row_base = 8'd0;
+            endcase
+    end
+
+    wire [7:0] beat_addr = row_start ? row_base : next_addr;
+
+    assign grant = (state == S_MAP) & head_valid & slot_ok & port_ok;
+
+    assign search_write   = {8{grant & ~map_exemplar}} & (8'd1 << bank);
+    assign exemplar_write = grant & map_exemplar;
+    assign write_addr     = beat_addr;
+
+    // First beat of a map
+    wire       kind_exemplar = (head_kind == 2'd3);
+    wire [1:0] scale_pos     = next_pos - 2'd1;
+    wire       kind_error    = (head_kind != scale_pos);
+    wire       track_error   = (head_track != target_track);
+    wire       open_flag     = kind_error | track_error | ((next_pos == 2'd1) & target_flag);
+
+    // Phantom rows
+    wire [2:0] phantom_bank = row[2:0];
+    wire       phantom_ok   = phantom_exemplar ? exemplar_free : search_free[phantom_bank];
+
+    // ------------------------------------------------------------------------
+    // Framing sequence
+    // ------------------------------------------------------------------------
+
+    integer i;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            state            <= S_IDLE;
+            map_exemplar     <= 1'b0;
+            row              <= 5'd0;
+            word             <= 7'd0;
+            next_pos         <= P_EXEMPLAR;
+            target_track     <= 7'd0;
+            target_ebase     <= 4'd0;
+            target_flag      <= 1'b0;
+            current_entry    <= 2'd0;
+            phantom_exemplar <= 1'b0;
+            phantom_open     <= 1'b0;
+            request_done     <= 1'b0;
+            hold_request     <= 1'b0;
+            next_addr        <= 8'd0;
+            exemplar_ptr     <= 4'd0;
+            exemplar_alloc   <= 4'd0;
+            queue_tail       <= 3'd0;
+            queue_flag       <= 4'd0;
+            pos_map          <= 3'd0;
+            pos_beats        <= 11'd0;
+            stream_error     <= 1'b0;
+            for (i = 0; i < 8; i = i + 1) begin
+                search_ptr[i]   <= 2'd0;
+                search_alloc[i] <= 3'd0;
+            end
+        end else begin
+            stream_error <= 1'b0;
+            hold_request <= 1'b0;
+
+            case (state)
+
+                // Map boundary: decode the first beat
+                S_IDLE: begin
+                    if (head_valid) begin
+                        if (kind_exemplar && next_pos != P_EXEMPLAR) begin
+                            // Close the open target with flagged phantom scales
+                            state            <= S_PHANTOM;
+                            phantom_exemplar <= 1'b0;
+                            phantom_open     <= 1'b0;
+                            row              <= 5'd0;
+                        end else if (kind_exemplar) begin
+                            state        <= S_MAP;
+                            map_exemplar <= 1'b1;
+                            row          <= 5'd0;
+                            word         <= 7'd0;
+                            target_track <= head_track;
+                            target_ebase <= exemplar_ptr;
+                            target_flag  <= 1'b0;
+                            next_pos     <= 2'd1;
+                        end else if (next_pos == P_EXEMPLAR) begin
+                            // Scale without its exemplar: flagged phantom exemplar first
+                            state            <= S_PHANTOM;
+                            phantom_exemplar <= 1'b1;
+                            row              <= 5'd0;
+                            target_track     <= head_track;
+                            target_ebase     <= exemplar_ptr;
+                            target_flag      <= 1'b1;
+                            stream_error     <= 1'b1;
+                        end else if (queue_room) begin
+                            state                     <= S_MAP;
+                            map_exemplar              <= 1'b0;
+                            row                       <= 5'd0;
+                            word                      <= 7'd0;
+                            current_entry             <= queue_tail[1:0];
+                            queue_tail                <= queue_tail + 3'd1;
+                            queue_ebase[queue_tail[1:0]] <= target_ebase;
+                            queue_sbase[queue_tail[1:0]] <= search_ptr_flat;
+                            queue_pos[queue_tail[1:0]]   <= scale_pos;
+                            queue_track[queue_tail[1:0]] <= target_track;
+                            queue_flag[queue_tail[1:0]]  <= open_flag;
+                            next_pos                  <= next_pos + 2'd1;
+                            if (kind_error | track_error)
+                                stream_error <= 1'b1;
+                        end
+                    end
+                end
+
+                // Beats of a map
+                S_MAP: begin
+                    if (grant) begin
+                        request_done <= 1'b0;
+                        next_addr    <= beat_addr + 8'd1;
+                        if (row_start) begin
+                            if (map_exemplar) begin
+                                exemplar_ptr   <= (exemplar_ptr == 4'd9) ? 4'd0 : exemplar_ptr + 4'd1;
+                                exemplar_alloc <= exemplar_alloc + 4'd1;
+                            end else begin
+                                search_ptr[bank]   <= (search_ptr[bank] == 2'd2) ? 2'd0 : search_ptr[bank] + 2'd1;
+                                search_alloc[bank] <= search_alloc[bank] + 3'd1;
+                            end
+                        end
+                        if (last_error) begin
+                            stream_error <= 1'b1;
+                            if (map_exemplar)
+                                target_flag <= 1'b1;
+                            else
+                                queue_flag[current_entry] <= 1'b1;
+                        end
+                        if (last_beat) begin
+                            state <= S_IDLE;
+                            if (!map_exemplar) begin
+                                pos_map   <= pos_map + 3'd1;
+                                pos_beats <= 11'd0;
+                            end
+                        end else begin
+                            if (!map_exemplar)
+                                pos_beats <= pos_beats + 11'd1;
+                            if (word == (map_exemplar ? 7'd23 : 7'd83)) begin
+                                word <= 7'd0;
+                                row  <= row + 5'd1;
+                            end else begin
+                                word <= word + 7'd1;
+                            end
+                        end
+                    end else if (head_valid && map_exemplar && slot_ok && !request_done) begin
+                        // One held step frees the exemplar port for this beat
+                        hold_request <= 1'b1;
+                        request_done <= 1'b1;
+                    end
+                end
+
+                // Phantom maps take a slot for every row and write nothing
+                S_PHANTOM: begin
+                    if (phantom_exemplar) begin
+                        if (exemplar_free) begin
+                            exemplar_ptr   <= (exemplar_ptr == 4'd9) ? 4'd0 : exemplar_ptr + 4'd1;
+                            exemplar_alloc <= exemplar_alloc + 4'd1;
+                            row            <= row + 5'd1;
+                            if (row == 5'd5) begin
+                                state    <= S_IDLE;
+                                next_pos <= 2'd1;
+                            end
+                        end
+                    end else if (!phantom_open) begin
+                        if (queue_room) begin
+                            phantom_open              <= 1'b1;
+                            row                       <= 5'd0;
+                            current_entry             <= queue_tail[1:0];
+                            queue_tail                <= queue_tail + 3'd1;
+                            queue_ebase[queue_tail[1:0]] <= target_ebase;
+                            queue_sbase[queue_tail[1:0]] <= search_ptr_flat;
+                            queue_pos[queue_tail[1:0]]   <= scale_pos;
+                            queue_track[queue_tail[1:0]] <= target_track;
+                            queue_flag[queue_tail[1:0]]  <= 1'b1;
+                            stream_error              <= 1'b1;
+                        end
+                    end else if (phantom_ok) begin
+                        search_ptr[phantom_bank]   <= (search_ptr[phantom_bank] == 2'd2) ? 2'd0 : search_ptr[phantom_bank] + 2'd1;
+                        search_alloc[phantom_bank] <= search_alloc[phantom_bank] + 3'd1;
+                        if (row == 5'd20) begin
+                            phantom_open <= 1'b0;
+                            row          <= 5'd0;
+                            pos_map      <= pos_map + 3'd1;
+                            pos_beats    <= 11'd0;
+                            next_pos     <= next_pos + 2'd1;
+                            if (next_pos == 2'd3)
+                                state <= S_IDLE;
+                        end else begin
+                            row       <= row + 5'd1;
+                            pos_beats <= pos_beats + 11'd84;
+                        end
+                    end
+                end
+
+                default: begin
+                    state <= S_IDLE;
+                end
+
+            endcase
+        end
+    end
+
+    assign busy = (state != S_IDLE) | (|entry_valid);
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // A search write never meets a feeder read, and an exemplar write never
+    // meets an exemplar read.
+    a_search_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(search_read1 && (|search_write)));
+    a_exemplar_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(exemplar_read1 && exemplar_write));
+
+    // A push never lands on an occupied entry.
+    a_push_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !entry_valid[write_ptr]);
+
+    // Allocation never runs past the ring.
+    a_exemplar_ring: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) exemplar_in_use <= 4'd10);
+
+endmodule
