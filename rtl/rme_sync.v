@@ -1,0 +1,21 @@
+// ============================================================================
+// rme_sync.v  Two-flop synchronizer for one level
+// ============================================================================
+
+module rme_sync (
+    input  wire clk,
+    input  wire d,
+    output wire q
+);
+
+    reg meta;
+    reg stable;
+
+    always @(posedge clk) begin
+        meta <= d;
+        stable <= meta;
+    end
+
+    assign q = stable;
+
+endmodule
