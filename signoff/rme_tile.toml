@@ -1,0 +1,29 @@
+# =============================================================================
+# rme_tile.toml: sign-off configuration of the correlation tile
+# =============================================================================
+include = "signoff/rme_tile.limits.toml"
+design  = "designs/rme_tile.json"
+
+[files]
+synth = "build/rme_tile/synth/synth.v"
+def   = "build/rme_tile/final/final.def"
+gds   = "build/rme_tile/final/final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rme_tile.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rme_tile.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis"

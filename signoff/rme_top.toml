@@ -1,0 +1,42 @@
+# =============================================================================
+# rme_top.toml: sign-off configuration of the top level
+# =============================================================================
+include = "signoff/rme_top.limits.toml"
+design  = "designs/rme_top.json"
+patience = 4
+
+[files]
+synth = "build/rme_top/synth/synth.v"
+def   = "build/rme_top/final/final.def"
+gds   = "build/rme_top/final/final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "rme_tile"
+lef  = "build/rme_tile/views/rme_tile.lef"
+gds  = "build/rme_tile/final/final.gds"
+lib  = { slow = "build/rme_tile/views/rme_tile_slow.lib", typical = "build/rme_tile/views/rme_tile_typical.lib", fast = "build/rme_tile/views/rme_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rme_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rme_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "preset_n"]
+modes  = ["func"]
+reason = "each raw reset enters only its domain's two-flop synchronizer"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis"
