@@ -1,0 +1,93 @@
+# ==============================================================================
+# setup.tcl -- rme_top settings by flow stage
+# ==============================================================================
+
+foreach library {kit stage floorplan scan} {
+    source flow/lib/$library.tcl
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+set tile_views       [flow_setting BUILD_ROOT build]/rme_tile/views
+set block_netlist    [flow_setting NETLIST $flow_build/synth/synth.v]
+set block_sdc        constraints/rme_top.sdc
+set block_macro_lefs [list $kit_lef_dir/fakeram7_256x256.lef $tile_views/rme_tile.lef]
+set block_macro_libs {}
+foreach corner {slow fast typical} {
+    dict set block_macro_libs $corner [list $kit_lib_dir/fakeram7_256x256.lib $tile_views/rme_tile_$corner.lib]
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set die_aspect      1.4
+set tile_channel    12.0
+set keep_out_size   40.0
+set keep_out_gap    12.0
+set die_margin      5.0
+set core_margin     1.08
+set signal_layers   M2-M7
+set tap_distance    25
+
+# Bank block: search SRAMs in facing pairs with the feeders between their pin
+# edges, and u_ebank with the exemplar reader at the west end.
+set sram_master     fakeram7_256x256
+set feeder_channel  15.0
+set pair_gap        15.0
+set bank_row_gap    10.0
+set sram_halo       2.0
+
+# SRAMs by instance name (backslashes removed): the exemplar bank and search
+# bank k.
+set ebank_pattern   {^u_ebank\.}
+set sbank_pattern   {^u_sbank(\d)\.}
+
+# Units by instance name, and the density that sizes their regions.
+set loader_pattern    {^u_loader\.}
+set control_pattern   {^u_(?:sequencer|regfile|apb_bridge)\.}
+set postproc_pattern  {^u_postproc\.}
+set ereader_pattern   {^u_ereader\.}
+set feeder_pattern    {^u_feeder(\d)\.}
+set stage_a_pattern   {^u_spine\.(?:op_a|ctl_a|adv3_stage_a|adv1_bank|adv2_bank)\y}
+set stage_b_pattern   {^u_spine\.(?:g_pair\[(\d)\]\.|adv2_pair\[(\d)\]|adv3_pair\[(\d)\])}
+set region_density    0.5
+
+# Pins by edge. Ports not named here go north.
+set west_ports      {s_feat_*}
+set east_ports      {m_res_*}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density 0.60
+
+set block_units [list \
+    tiles          {^u_tile\d$} \
+    srams          {^u_[es]bank} \
+    loader         {^u_loader\.} \
+    sequencer      {^u_sequencer\.} \
+    exemplar_read  {^u_ereader\.} \
+    feeders        {^u_feeder\d\.} \
+    rotation       {^u_rotate\.} \
+    spine          {^u_spine\.} \
+    postproc       {^u_postproc\.} \
+    register_file  {^u_regfile\.} \
+    apb_bridge     {^u_apb_bridge\.} \
+    reset_sync     {^u_rst_sync\.} \
+    repair_buffers {^(?:rebuffer|remap|load_slew|hold|split|wire|place)\d} \
+    clock_tree     {^(?:clkbuf|clkload|cts)} \
+    taps_endcaps   {^(?:TAP_|PHY_)} \
+]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_enable      scan_en
+set scan_strip_um    20.0
+set sync_first_stage {\.meta\$}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set clock_buffers  {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
