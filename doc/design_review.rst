@@ -8,13 +8,18 @@ Winkle-RME design review
 The plan was reviewed against the requirements before design work began. The review worked concrete
 cases through the plan and recomputed its budgets, and it reported only faults that it could show with a
 failing case. No flow or simulation was run for it. The plan was then fixed, and the specification
-carries each fix.
+carries each fix (R1 to R10).
+
+The RTL changed the architecture in places: FILL steps and the flush after a drain, a chunk buffer of
+12 chunks with its room and slice-load rules, phantom maps, exemplar reads on MAC steps only, empty
+frames, release at the last read, and a two-entry loader buffer. These changes were reviewed in the same
+way, which gave R11 to R14.
 
 2. Findings
 ===========
 
 The findings, their fixes and the tests or runs that cover them are listed in the following table. A
-cover marked planned does not exist yet. The case generator and the model's self-check were run
+cover marked planned had not been run when the table was last revised. The case generator and the model's self-check were run
 (``python3 model/gen_cases.py`` and ``python3 model/rme_model.py check``), and both pass.
 
 .. list-table::
@@ -33,7 +38,7 @@ cover marked planned does not exist yet. The case generator and the model's self
      - high
      - The SRAM controls come from a depth-2 copy. The port takes the exemplar write at D + 3, reads
        the held address again at D + 4, and the operand register loads the right word at D + 5.
-     - RTL assertion that the operand register loads only the word read for its step (planned).
+     - RTL assertion that the operand register loads only the word read for its step (in the RTL).
        ``+test=gaps`` with one-cycle stalls and pauses at every cycle position and exemplar writes
        during compute (planned). Gate-level runs with the kit's SRAM model (planned).
    * - R2
@@ -103,3 +108,50 @@ cover marked planned does not exist yet. The case generator and the model's self
      - One spine stage on the feed and result paths, and a line for the spine's repeaters in the
        unit table.
      - Cell count per unit at the first synthesis and after placement, recorded in runs/ (planned).
+   * - R11
+     - ``s_feat_tready`` was taken from the loader's entry flags (not both pending), which reset to 0,
+       so it was high during a core reset. Beats offered during the reset or in the first two edges
+       after ``rst_n`` rises were lost, and every later map was framed wrongly.
+     - high
+     - Fixed in the RTL. ``s_feat_tready`` comes from a register of its own with reset value 0.
+     - ``+test=resets`` with beats offered during a core reset and in the first cycles after it
+       (planned). RTL assertion that no beat is transferred while the core is in reset.
+   * - R12
+     - The last DRAIN step of a map fell at frame step 7 and the next map lacked word 0 of row 15. The
+       FILL steps that carry the last drained values out of the array then held at the next frame
+       start, so the values waited for the next map's input, about 309 cycles in the continuous
+       workload and without bound if the input stalls.
+     - medium
+     - Fixed in the RTL. For 8 steps after any DRAIN step, a FILL step whose word is missing advances
+       with an empty frame.
+     - RTL assertion that the 256th value reaches the post-processor within about 16 advancing steps
+       of the last DRAIN step. ``+test=gaps`` with the input stopped after row 10 of the next scale-0
+       map (planned).
+   * - R13
+     - The specification and the interface still stated superseded rules: 8 chunks a row, an exemplar
+       hold on every beat, ``s_feat_tready`` low while a slot is busy, an exemplar read on every step,
+       and slots freed at the end of a phase rather than at the last feeder read.
+     - medium
+     - Fixed by this revision of the specification and the interface, which state the rules as built.
+     - The testbench, written from the revised documents.
+   * - R14
+     - The account of the top's size was incomplete. The post-processor's 2,391 cells and the
+       sequencer's, register file's and bridge's 1,346 cells over plan were not explained, and the
+       trial synthesis has no placement repeaters.
+     - low
+     - A per-unit breakdown in runs/, with the multipliers and configuration copies listed, recounted
+       after placement.
+     - Per-unit cell counts of the first synthesis and after placement in runs/ (planned).
+
+The review of the changes found the following sound:
+
+- FILL steps and the 8 flush steps, whose count suffices,
+- the 12-chunk buffer with the room rule and LOAD_LEAD = 5, since the tile's bound reduces exactly to the
+  room rule and 5 is the least lead for the second row's chunks,
+- phantom maps, which leave no circular wait,
+- the map period counted at the 256th value,
+- exemplar reads on MAC steps only, and empty frames,
+- the release points,
+- the two-entry loader buffer, and the descriptor queue of four with at most three in use,
+- the worst slot occupancy, ``u_ebank`` with 10 slots of 10 in use during phases 0 and 1 of a target's
+  third map.

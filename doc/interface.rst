@@ -27,8 +27,9 @@ Clocks, resets, test   north                     clock and reset controllers, te
 -------------
 
 Every input of the top goes to a register through at most the logic that decides whether that register
-loads, and every output comes directly from a register. The budgets then leave the time given in
-Winkle-RME specification, section 9.1, for the wire to or from the pin. The ports are listed in the
+loads, and every output comes directly from a register, except ``m_res_tvalid``, which passes one AND
+gate with the synchronized core reset. The budgets then leave the time given in Winkle-RME
+specification, section 9.1, for the wire to or from the pin. The ports are listed in the
 following table.
 
 .. list-table::
@@ -65,7 +66,7 @@ following table.
      - async
      - APB reset, active low. It goes to one ``rme_sync`` in the bridge, which resets the ``pclk`` domain,
        and to one in the register file, which makes the core ignore requests while APB is in reset. It
-       must stay low for at least three rising edges of a running ``pclk``.
+       must stay low for at least two rising edges of a running ``pclk``.
    * - ``scan_en``
      - in
      - 1
@@ -94,13 +95,14 @@ following table.
      - out
      - 1
      - ``clk``
-     - Loader register. It is low while the slot of the next beat is busy, while the write buffer is full
-       and while the core is in reset.
+     - Register of its own in the loader, reset to 0. It is low while both entries of the loader's
+       buffer are pending and while the core is in reset (section 3.3).
    * - ``m_res_tvalid``, ``m_res_tdata``
      - out
      - 1, 64
      - ``clk``
-     - Output registers of the record FIFO at the east end of the spine, beside the pins.
+     - Head register of the record FIFO at the east end of the spine, beside the pins.
+       ``m_res_tvalid`` is that register's valid bit ANDed with the synchronized core reset.
    * - ``m_res_tready``
      - in
      - 1
@@ -122,7 +124,8 @@ following table.
      - out
      - 32, 1, 1
      - ``pclk``
-     - Bridge registers.
+     - Bridge registers. PREADY and PSLVERR are one-cycle pulses, and PRDATA holds its value between
+       accesses.
    * - ``irq``
      - out
      - 1
@@ -143,7 +146,8 @@ Port               Dir  Width  Driver and load
 ``scan_en``        in   1      the top's scan enable tree
 ``scan_in``        in   2      bit 0 from ``scan_in[k]`` of the top, bit 1 from ``scan_out[0]``
 ``scan_out``       out  2      bit 0 back into ``scan_in[1]``, bit 1 to ``scan_out[k]`` of the top
-``ctl_hold``       in   1      spine stage B (!adv), sampled into ``hold_q`` on every edge
+``ctl_hold``       in   1      depth-2 copy (!adv), sampled into ``hold_q`` on every edge, which
+                               resets to 1
 ``op_data``        in   8      spine stage B, the step's exemplar operand (signed INT8)
 ``ctl_mac``        in   1      spine stage B, the step multiplies and accumulates
 ``ctl_first``      in   1      spine stage B, first mac step of a map (load instead of add)
@@ -226,19 +230,36 @@ framed and flagged by these rules.
 3.3 Ready
 ---------
 
-``s_feat_tready`` is low while the slot that the next beat needs is not yet free, while the loader's
-write buffer is full, and while the core is in reset. A search beat waits in the write buffer when a
-feeder reads its SRAM in the same cycle, since the feeder's read wins. An exemplar beat holds the array
-for one cycle and is written in the port cycle that the hold frees.
+``s_feat_tready`` comes from a register of its own that resets to 0. It is low while both entries of the
+loader's two-entry buffer are pending, which means that they hold beats not yet written, and while the
+core is in reset (section 6.2). An entry is freed when the write of its beat is granted, so the loader
+takes up to two beats ahead of the one it writes.
+
+A beat waits in its entry while the slot of its row is not yet free (Winkle-RME specification, section
+3.2), while a feeder reads the same search SRAM in that cycle, since the feeder's read wins, and for one
+cycle at the first beat of each map, which the loader decodes before it writes. The first beat of a
+search map also waits while the map descriptor queue is full, and a phantom map, one row a cycle,
+delays the beat that caused it.
+
+An exemplar beat at the head of the buffer with its slot free asks the sequencer for one held step. If
+the step then due is a MAC step, the array holds for that step and the beat is written in the port cycle
+that the hold frees. If a DRAIN or FILL step is due, or the array has nothing to do, the beat is written
+without a hold, since only MAC steps read ``u_ebank``. A target's 144 exemplar beats therefore hold the
+array for at most 144 steps.
 
 4. Result stream
 ================
 
 A record is transferred at a rising edge of ``clk`` where ``m_res_tvalid`` and ``m_res_tready`` are both
 high. ``m_res_tvalid`` stays high and ``m_res_tdata`` stable until the record is taken. Records leave in
-the order in which their targets complete. The record FIFO holds two records. While it is full, the
-drain of a third map waits and the array holds, so backpressure stops the engine and then the feature
-stream. The record's bits are given in the following table.
+the order in which their targets complete. The record FIFO holds two records. While it is full, the next
+drain waits, whatever the map's position, and the array holds, so backpressure stops the engine and then
+the feature stream.
+
+The 256th value of a target's third map reaches the post-processor at some edge E, the edge at which
+MAP_PERIOD is updated. The record enters the FIFO at edge E + 9, so with the FIFO empty
+``m_res_tvalid`` is high from the ninth rising edge of ``clk`` after E. The record's bits are given in the
+following table.
 
 =====  =====================================================================
 Bits   Field
@@ -278,10 +299,11 @@ Address          Name          Access      Reset         Content
 0x040 + 4i       WINDOW[i]     RW          0x0000_FFFF   bits 15:0 window entry w[i] (UQ0.16), i = 0 to 15
 ===============  ============  ==========  ============  ==================================================
 
-Unused bits read 0 and ignore writes. ``apb_pstrb`` masks a write by byte. A write to a read-only register
-or bit is ignored and ends without error. An address outside the map, including 0x01C to 0x03C and
-0x080 and above, ends with PSLVERR = 1, reads 0 and has no effect. ``apb_paddr[1:0]`` and ``apb_pprot``
-are ignored.
+Unused bits read 0 and ignore writes. ``apb_pstrb`` masks a write by byte, so CTRL and the clearing of
+STATUS.ERROR need ``apb_pstrb[0]``. A write to a read-only register or bit is ignored and ends without
+error. An address outside the map, including 0x01C to 0x03C and 0x080 and above, ends with PSLVERR = 1,
+reads 0 and has no effect. ``apb_paddr[1:0]`` and ``apb_pprot`` are ignored, so 0x005 addresses CTRL.
+PRDATA is 0 after a write and after a refused access (section 6).
 
 5.2 Fields
 ----------
@@ -295,15 +317,19 @@ CTRL.PAUSE                      holds the array at the next decision, so every l
                                 later, and a drain in progress holds with it
 CTRL.IRQ_EN                     enables ``irq``
 STATUS.ERROR                    set by every flagged map, sticky, cleared by writing 1
-STATUS.BUSY                     1 from the first beat of a map that the loader accepts until that
-                                map's last value has been drained, for any map
+STATUS.BUSY                     1 while the loader holds a beat or is framing a map, a map is
+                                queued, computing or draining, drained values are on their way to
+                                the post-processor, or the flush after a drain runs
 STATUS.HELD                     1 while PAUSE holds the array
 MAP_PERIOD[15:0]                clk cycles between the last steps of the last two maps, saturating at
                                 0xFFFF, counted from the end of the core reset for the first map
 MAP_PERIOD[31:16]               maps completed, phantom maps included, modulo 2^16
-RECORDS[15:0]                   records that left the result port, modulo 2^16
-RECORDS[31:16]                  flagged records that left the result port, modulo 2^16
-INFLUENCE, PENALTY, WINDOW      copied by the post-processor at the start of a target's first drain
+RECORDS[15:0]                   records that left the result port, modulo 2^16, counted one cycle
+                                after the transfer
+RECORDS[31:16]                  flagged records that left the result port, modulo 2^16, counted
+                                with RECORDS[15:0]
+INFLUENCE, PENALTY, WINDOW      copied by the post-processor with the first value of a target's
+                                first map
 ==============================  ======================================================================
 
 The last step of a map is counted when its 256th drained value reaches the post-processor. Both fields
@@ -315,16 +341,19 @@ HELD = 1, and one that follows the completed write of PAUSE = 0 returns HELD = 0
 5.3 Access
 ----------
 
-The bridge forwards each access to the core register file by a four-phase handshake through
-``rme_sync``. The request rises, the acknowledge rises, the request falls and the acknowledge falls, and
-the idle state on each side is its reset state. Address, write data, strobe and direction stay in
-``pclk`` registers for the whole handshake, and read data stays in core registers until the acknowledge
-falls. PREADY rises when the bridge sees the acknowledge, together with PRDATA and PSLVERR, and a new
-request waits until the bridge has seen the acknowledge fall. The number of wait states depends on the
-phase of the two clocks and is not fixed. The core performs the access in one ``clk`` cycle, which is
-the cycle that the rules of section 6 refer to. It acts only on a request that rises after it has seen
-the request low while its own reset status was clear, so that a request raised around a core reset is
-never performed late.
+The bridge starts an access when it sees PSEL, in the setup phase, and holds address, write data, strobe
+and direction in ``pclk`` registers until the access ends. It forwards the access to the core register
+file by a four-phase handshake through ``rme_sync``. The request rises, the acknowledge rises, the
+request falls and the acknowledge falls, and the idle state on each side is its reset state. The bridge
+raises a request only while it sees the acknowledge low. Read data stays in core registers until the
+acknowledge falls. When the bridge sees the acknowledge, it ends the access with a one-cycle pulse of
+PREADY, together with PSLVERR for an unmapped address and with PRDATA, which then holds until the next
+access ends. The number of wait states depends on the phase of the two clocks and is not fixed.
+
+The core performs the access in one ``clk`` cycle, which is the cycle that the rules of section 6 refer
+to. It acts only on a request that rises after it has seen the request low while its synchronized
+``preset_n`` was high and its own reset status was clear, so that a request raised around either reset
+is never performed late or twice.
 
 ``irq`` is IRQ_EN and ERROR, taken from a core register through ``rme_sync`` into a ``pclk`` register. It
 follows a change of either bit within a few ``pclk`` cycles.
@@ -350,13 +379,14 @@ Write of CTRL.PAUSE while the array runs          the array holds from the fourt
                                                   decision that follows the write, with no step lost
                                                   or repeated
 Write of WINDOW, INFLUENCE or PENALTY while a     the target in progress keeps its copy, the write
-target is in progress                             applies to the next target whose first drain
-                                                  starts after the write
+target is in progress                             applies to the next target whose first value
+                                                  reaches the post-processor after the write
 The same write in the cycle of the copy           applies to the next target
 Loader write and feeder read on one search SRAM   the feeder's read wins, the beat waits in the
                                                   write buffer
-Loader write and exemplar reader on ``u_ebank``   the array holds one cycle and the write takes the
-                                                  port cycle that the hold frees
+Loader write and exemplar reader on ``u_ebank``   with a MAC step due, the array holds one step and
+                                                  the write takes the port cycle that the hold
+                                                  frees, otherwise the write takes a free cycle
 Two APB accesses                                  performed one at a time, in APB order
 ================================================  ===================================================
 
@@ -367,17 +397,19 @@ While the core is in reset, ``s_feat_tready`` and ``m_res_tvalid`` are low, so n
 transferred. The reset reaches the core registers on the third or fourth rising edge of ``clk`` after
 ``rst_n`` falls, and a beat transferred before then is lost with the rest of the core's state. A core
 reset clears every map in progress, the records in the FIFO, and all core registers, including CTRL,
-STATUS, the counters and the configuration registers, to their reset values.
+STATUS, the counters and the configuration registers, to their reset values. ``irq`` falls after the
+reset, since ERROR and IRQ_EN are cleared.
 
-The core's reset status is stretched to at least 20 ``clk`` cycles after the synchronized reset ends, so
-that it spans three ``pclk`` periods, and is synchronized into the bridge. While the bridge sees it set,
-an APB access, including one already in flight, ends with PSLVERR = 1 and has no effect. An access that
-the core completed just before the reset began may instead end normally, and the order is free, since
-the reset clears the registers either way. An APB access that starts in the first ``pclk`` cycle after
-``rst_n`` rises ends with PSLVERR = 1 and no effect.
-A beat offered in the first ``clk`` cycle after ``rst_n`` rises waits for ``s_feat_tready``, which rises no
-earlier than the third rising edge after ``rst_n`` rises, and is then taken as the first beat of a map.
-``irq`` falls after the reset, since ERROR and IRQ_EN are cleared.
+``s_feat_tready`` rises no earlier than the third rising edge of ``clk`` after ``rst_n`` rises. A beat
+offered during the reset or in the cycles before then waits for ``s_feat_tready`` and is taken as the
+first beat of a map.
+
+The core's reset status is set during the reset and falls on the 21st rising edge of ``clk`` after the
+synchronized reset ends, so that it spans three ``pclk`` periods, and it is synchronized into the bridge.
+While the bridge sees it set, an APB access, including one already in flight, ends with PSLVERR = 1 and
+has no effect. An access that the core completed just before the reset began may instead end normally,
+and the order is free, since the reset clears the registers either way. An APB access that starts in the
+first ``pclk`` cycle after ``rst_n`` rises ends with PSLVERR = 1 and no effect.
 
 6.3 APB reset alone
 -------------------
@@ -386,10 +418,11 @@ An APB reset alone leaves the core running with its registers unchanged, and no 
 core ignores requests while its synchronized ``preset_n`` is low, and its synchronizer sees the reset
 within three ``clk`` cycles, well before the bridge's own registers reset two or three ``pclk`` cycles
 after ``preset_n`` falls. An access in flight when ``preset_n`` falls is therefore performed once or not
-at all, and the order is free. While the bridge is in reset PREADY, PSLVERR and ``irq`` are low. After the
-reset the bridge raises a request only once it sees the acknowledge low. An APB access that starts in the
-first ``pclk`` cycle after ``preset_n`` rises is extended by wait states until the bridge leaves reset,
-and is then performed normally.
+at all, and the order is free. The core must likewise see ``preset_n`` rise before the bridge can raise
+its first request, which holds while ``clk`` runs with a period below about 3 ns. While the bridge is in
+reset PREADY, PSLVERR and ``irq`` are low. After the reset the bridge raises a request only once it sees
+the acknowledge low. An APB access that starts in the first ``pclk`` cycle after ``preset_n`` rises is
+extended by wait states until the bridge leaves reset, and is then performed normally.
 
 6.4 Both resets
 ---------------

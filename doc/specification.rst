@@ -27,28 +27,42 @@ Clocks              ``clk`` (core, 889 ps), ``pclk`` (APB, 5 ns, asynchronous to
 Resets              ``rst_n`` (core), ``preset_n`` (APB), active low, synchronized by ``rme_sync``
 Modes               ``func`` (``scan_en`` = 0), ``shift`` (``scan_en`` = 1, both clocks at 10 ns)
 Clock gate          ``rme_clock_gate`` (ASAP7 ICG cell, test enable from ``scan_en``)
-Sizing parameter    ``LANES`` per tile, 32 planned, 16 accepted
+Lanes per tile      ``LANES`` = 32, the only value that the RTL builds
 ==================  ============================================================================
 
-The units and their planned sizes are listed in the following table. The sizes are estimates, and the
-cell count of each unit will be taken from the first synthesis and recorded in runs/.
+The units and their sizes are listed in the following table. The trial figures come from a synthesis
+of each unit on its own at SS with LVT cells, with the tiles as black boxes and before any placement, so
+they contain no placement repeaters and are estimates. The figures of the flow's first synthesis and of
+placement are recorded per unit in runs/.
 
-=================  =====  ==============================================================  =======
-Unit               Level  Function                                                        Cells
-=================  =====  ==============================================================  =======
-Loader             top    Accepts the feature stream, checks framing, writes each beat    1,000
-                          into its slot
-Exemplar reader    top    Reads ``u_ebank`` on every advancing step and selects the         600
+=================  =====  ======================================================  ======  ======
+Unit               Level  Function                                                Plan    Trial
+=================  =====  ======================================================  ======  ======
+Loader             top    Two-entry input buffer, framing, slot rings, bank        1,000   2,008
+                          writes, map descriptor queue
+Exemplar reader    top    Reads ``u_ebank`` on each MAC step and selects the         600     264
                           operand byte
-Feeders            top    One read engine per search SRAM, a word register, chunking and   5,200
-                          the rotation to the tile rows
-Spine pipeline     top    Operand and advance stages A and B, one stage on each feed and   2,500
-                          result path, repeaters
-Post-processor     top    Window, peak, refinement, penalty, scale choice, record FIFO     5,000
-Sequencer          top    Step counters, feed schedule, advance decision, drain,           1,700
-                          register file, APB bridge
-Correlation tile   tile   Input registers, two slice machines, 32 lanes, result drain     27,000
-=================  =====  ==============================================================  =======
+Feeders            top    Eight read engines, each with a 256-bit word register    5,200   4,072
+                          and its chunk select
+Rotation           top    Chooses the feeder of each tile row, one of seven                2,007
+Spine              top    Advance copies, operand stages A and B, one feed and     2,500   1,852
+                          one result stage
+Post-processor     top    Window, peak, refinement, penalty, scale choice,         5,000   7,391
+                          record FIFO
+Sequencer          top    Step counters, feed shadow, advance decision, drain,     1,700   1,559
+                          slot releases, map period
+Register file      top    APB registers in the core domain                                 1,247
+APB bridge         top    Handshake to the core in the ``pclk`` domain                       240
+Top total          top                                                            16,000  20,671
+Correlation tile   tile   Input registers, two slice machines, 32 lanes, drain    27,000  20,063
+=================  =====  ======================================================  ======  ======
+
+The plan's figure for the feeders includes the rotation, and the sequencer's includes the register file
+and the bridge. The top exceeds its plan by about 4,700 cells. ASAP7's flip-flops have only an inverted
+output, so most of them need an inverter beside them, about 650 cells on the feeders' 2,048 word bits and
+about 1,600 in the post-processor. The loader's two 256-bit entries and their read multiplexer take about
+1,150 cells, and the rotation about four cells a bit. The post-processor also holds a 528-bit line buffer
+and a 288-bit configuration copy.
 
 2. Computation
 ==============
@@ -91,8 +105,27 @@ Search     21     2,688      84         1,764       slice c at bytes 21c to 21c 
 Exemplar operand Z[u][v][c] is therefore byte (6c + v) & 31 of word (6c + v) >> 5 of exemplar row u. A
 target is 144 + 3 x 1,764 = 5,436 beats.
 
-3. Banks and slot rings
-=======================
+3. Loader and banks
+===================
+
+3.1 Loader
+----------
+
+The loader takes beats into a buffer of two 256-bit entries and writes each beat into the slot of its
+row, by the stream rules of Winkle-RME interface, section 3. The first beat of a map is decoded in one
+cycle before its write. A write is granted when the slot of its row is free and no read of that SRAM is
+issued for the same port cycle, which the loader judges from its own copy of the sequencer's depth-0
+read bits. An entry is freed at its grant, and the loader's stream position counts the beat at its
+grant.
+
+Each search map gets an entry in a descriptor queue of four, which holds the map's slot bases, its
+exemplar base, its position in the target, its track and its flag. The entry is retired when the map's
+drain starts, and at most three entries are ever in use. A TLAST error found in a search map sets the
+flag of its entry, and an exemplar's flag is carried by the scale-0 map of its target. The track passed
+to the post-processor is the one that opened the target.
+
+3.2 Slot rings
+--------------
 
 Each SRAM is a ``fakeram7_256x256`` of 256 words of 256 bits, one beat a word. Rows are stored in slots,
 and the slots of each SRAM are used as a ring. The organization is given in the following table.
@@ -105,34 +138,103 @@ SRAM                           Slots  Words a slot  Words used  Row placement
                                                                 next slot of that ring
 =============================  =====  ============  ==========  ================================
 
-A slot is free once the last phase that reads it has ended. Phase u of a map is the 768 steps with that
-value of u. Search row r of a map is last read in phase min(r, 5) of that map, and exemplar row u in
-phase u of the target's third map. An exemplar occupies six slots, so the four spare slots take the next
-exemplar's rows 0 to 3 at once, and its rows 4 and 5 take the slots that phases 0 and 1 of the third map
-free. Any 16 consecutive search rows fall exactly two in each search SRAM, so the reads of one phase are
-balanced over the eight SRAMs.
+Phase u of a map is the 768 MAC steps with that value of u. Search row r of a map is last read in phase
+min(r, 5) of that map, and exemplar row u in phase u of the target's third map. A slot is released at the
+last read of its row, as given in the following table. The search releases follow the feed, which runs
+ahead of the computation (section 4), so a search slot is free a little before the MAC steps of its
+phase end.
+
+===========================  ==================================================================
+Rows                         Release
+===========================  ==================================================================
+Search row r, r < 5          one slot of ``u_sbank(r)``, at the frame-step-4 read of the frame
+                             that carries word 83 of phase r
+Search rows 5 to 20          two slots of every search SRAM, at the frame-step-4 read of the
+                             frame that carries word 83 of phase 5
+Exemplar row u               one slot of ``u_ebank``, at the last MAC step of phase u of the
+                             target's third map
+===========================  ==================================================================
+
+The release counts change at depth 2 (section 5.1), and the loader registers them once more before it
+uses them. An exemplar occupies six slots, so the four spare slots take the next exemplar's rows 0 to 3
+at once, and its rows 4 and 5 take the slots that phases 0 and 1 of the third map free. ``u_ebank`` can
+therefore be full, 10 slots of 10, until phase 1 of a target's third map ends. Any 16 consecutive search
+rows fall exactly two in each search SRAM, so the reads of one phase are balanced over the eight SRAMs.
+
+3.3 Phantom maps
+----------------
+
+A phantom map (Winkle-RME interface, section 3.2) writes nothing. The loader generates its rows one a
+cycle, and each row waits for its slot and takes it in turn. A phantom search row adds 84 beats to the
+stream position, so the frames that read it count as present. A phantom scale map enters the descriptor
+queue with its flag set and is computed like any map, on whatever its slots hold. A phantom exemplar
+takes six exemplar slots and flags the scale-0 map of its target.
 
 4. Feeding the tiles
 ====================
 
+4.1 Rows and rotation
+---------------------
+
 In phase u, row p of tile t reads search row 2t + p + u from ``u_sbank((2t + p + u) mod 8)``. Each feeder
-therefore serves two rows, belonging to tiles t and t + 4 with the same p, and the rotation changes only
-at phase boundaries. Each response row sees one continuous byte stream. For each map and each u = 0 to 5
-it carries the 2,688 bytes of the row that the phase reads. Slice n of that stream, counted from reset,
-starts at stream byte 21n. Since 2,688 = 128 x 21 = 84 x 32, phases and maps join without gaps.
+therefore serves two rows, belonging to tiles t and t + 4 with the same p, and each tile row takes its
+chunks from one of seven feeders. The rotation changes only at phase boundaries of the feed. Each
+response row sees one continuous byte stream. For each map and each u = 0 to 5 it carries the 2,688
+bytes of the row that the phase reads. Slice n of that stream, counted from reset, is stream bytes 21n to
+21n + 20. Since 2,688 = 128 x 21 = 84 x 32, phases and maps join without gaps.
 
-A feeder reads one 256-bit word into its word register and sends it as four 64-bit chunks on consecutive
-steps (chunk k holds bytes 8k to 8k + 7). The feed runs in frames of eight steps. Each feeder reads for its
-first row at frame step 0 and for its second at frame step 4. Tiles 0 to 3 take p = 0 chunks in frame
-steps 1 to 4 and p = 1 chunks in steps 5 to 7 and step 0 of the next frame. Tiles 4 to 7 take them the
-other way round. A frame carries the next word for every row or for none. A phase has 96 frames for its
-84 words, which leaves 12.5 % slack.
+4.2 Frames and chunk timing
+---------------------------
 
-The sequencer keeps a shadow of each row's stream (words sent and slices loaded). It sends a word only
-when the tile's chunk buffer has room, and issues a slice load only when the slice is sure to be in the
-tile's next-slice register. The chunk buffer holds eight chunks per row. The aligner fills the next-slice
-register from the buffer head (21 bytes at byte offset 0 to 7 of the four head chunks) as soon as the
-register is empty and the bytes are present.
+Steps are numbered in the order in which the sequencer decides them, and the registers of a step load on
+later advancing edges (section 5.1). A feeder reads one 256-bit word into its word register and sends it
+as four 64-bit chunks on consecutive steps (chunk k holds bytes 8k to 8k + 7). The feed runs in frames of
+eight steps, and the frame step moves only with the array. At frame step 0 the sequencer decides whether
+the frame sends, and a frame carries the next word for every row or for none. A sending frame has every
+feeder read for its first row at frame step 0 and for its second row at frame step 4. Tiles 0 to 3 take
+p = 0 as their first row and tiles 4 to 7 take p = 1. Every advancing step carries its frame's chunks,
+whatever the step's kind.
+
+The following table gives the step at which each register holds the control bits of step n and the
+chunks of a frame whose step 0 is step F.
+
+=======================  ==============  ====================  ====================================
+Item                     Spine stage     Tile input register   Next
+=======================  ==============  ====================  ====================================
+Control of step n        n + 2           n + 3                 lane operand and active slice, n + 4
+Chunk k, first row       F + 1 + k       F + 2 + k             chunk buffer, F + 3 + k
+Chunk k, second row      F + 5 + k       F + 6 + k             chunk buffer, F + 7 + k
+=======================  ==============  ====================  ====================================
+
+The 768 MAC steps of a phase span 96 frames for the phase's 84 words, which leaves 12.5 % slack.
+
+4.3 Chunk buffer and shadow
+---------------------------
+
+Each tile row has a chunk buffer of 12 chunks (96 bytes). The aligner fills the row's next-slice register
+from the buffer head (21 bytes at byte offset 0 to 7 of the head chunks) when the register is empty or
+being loaded and the slice's last chunk, floor((21n + 20) / 8) for slice n, has been pushed. A chunk
+reaches the next-slice register one step after the buffer at the earliest. When slice n fills the
+register, two chunks leave the buffer if 21n mod 8 <= 2, and three otherwise. The tile accepts chunk c
+only if c - floor(21F / 8) <= 11, where F counts the slices filled so far, and a load whose ``ctl_load``
+is in the tile input register at step L needs the slice's last chunk there at step L - 2 or earlier.
+
+The sequencer keeps one shadow of the buffers for all 16 rows, since every row receives the same words
+and loads the same slices. The shadow counts ahead = 32 x words sent - 21 x loads issued, in bytes, and
+the steps since each of the last two words was sent. Three rules use it:
+
+- Room. A frame may send only if ahead + 11 + ((5 - ahead) mod 8) <= 96, counting only the loads already
+  issued. This is the tile's bound for the word's last chunk, with the slice after the one in the
+  next-slice register at the buffer head.
+- Presence. The words of a frame in phase u, word w, are present once the loader's registered stream
+  position shows beat (u + 15) x 84 + w of the map being fed as written, with beats counted from 0, or
+  shows a later map. Row u + 15 is the last row that the phase reads, and the stream is in order.
+- Slice load. The MAC step at v = 0, which loads the next slice, is ready only if ahead >= 21 and the
+  word that holds the slice's last byte, in chunk k of that word, was sent by a frame whose step 0 lies at
+  least LOAD_LEAD + k steps earlier, with LOAD_LEAD = 5. Five is the least lead that brings a second-row
+  chunk into the tile in time (section 4.2). The check is registered, which can delay a load by one step.
+
+A frame without room sends nothing and does not hold the array.
 
 5. Array, advance and freeze
 ============================
@@ -143,9 +245,11 @@ register is empty and the bytes are present.
 The array is every register that carries a step: the bank read ports, the operand and feed registers of
 the top and the spine, and the input registers, slice registers and lanes of the tiles. Every array
 register updates only on an advancing edge, so a stall neither drops nor repeats a step. The decision
-register ``adv`` of the sequencer is depth 0. It is copied at depth 1 (spine stage A, at the bank
-block), depth 2 (spine stage B, one copy per facing tile pair, driving ``ctl_hold`` = !adv) and depth 3
-(the tile input register ``hold_q``, and the local copies that enable every array register of the top).
+register ``adv`` of the sequencer is depth 0. It is copied at depth 1 at the bank block, beside the
+sequencer's depth-1 descriptor, and at depth 2 once at the bank block and once for each pair of facing
+tiles, where it drives ``ctl_hold`` = !adv. Depth 3 holds the tile input register ``hold_q`` and the
+local copies that enable the array registers of the top (operand stages A and B, the exemplar reader and
+each feeder).
 
 The fixed latencies are given in the following table, in clock edges counted from the bank read and
 from the decision.
@@ -155,7 +259,7 @@ Path                Registers                                                   
 ==================  ===================================================================  =====  ===========
 Exemplar operand    bank read, operand register, spine A, spine B, tile input register,  5      at most 5
                     lane operand register
-Stall               decision, spine A, spine B, tile input register, lanes hold          4      at most 4
+Stall               decision, depth 1, depth 2, tile input register, lanes hold          4      at most 4
 ==================  ===================================================================  =====  ===========
 
 The ``ctl_mac``, ``ctl_first``, ``ctl_load`` and ``ctl_drain`` bits travel with the operand through the
@@ -164,18 +268,17 @@ same stages.
 5.2 Bank ports
 --------------
 
-The clock enable, write enable and address of all nine SRAMs come from a depth-2 copy beside the bank
+The clock enable, write enable and address of all nine SRAMs come from depth-2 registers beside the bank
 block. A read is issued at edge E only if edge E + 1 advances, and the register that captures its data
 at E + 1 is an array register. When no read is issued the port is free for a loader write. The following
-table follows a one-cycle hold decided at edge D.
+table follows a one-step hold decided at edge D for an exemplar beat while a MAC step is due.
 
 =======  ========================================================================================
 Edge     Event
 =======  ========================================================================================
 D        ``adv`` loads 0
-D + 1    stage A loads the hold
-D + 2    stage B and the depth-2 copy at the bank block load the hold, so the SRAM controls
-         for the next edge carry no read
+D + 1    the depth-1 copies load the hold
+D + 2    the depth-2 copies load the hold, so the SRAM controls for the next edge carry no read
 D + 3    the exemplar port takes the loader's write, and ``hold_q`` and the top's local copies
          load the hold
 D + 4    every array register holds, and the port reads the held step's address again
@@ -189,31 +292,63 @@ does not depend on what the SRAM model drives when ``ce_in`` is low.
 -------------------
 
 The sequencer computes the whole step descriptor when it decides: the exemplar word and byte select,
-the feeders' reads and chunk selects, and the control bits. The descriptor travels down an
-always-clocked pipeline from depth 0 to depth 2 beside ``adv`` and drives the SRAM ports at depth 2.
-A held step is decided again at the next edge, so its descriptor is sent again.
+the feeders' reads and chunk selects, the control bits and the slot releases. The descriptor travels
+down an always-clocked pipeline from depth 0 to depth 2 beside ``adv`` and drives the SRAM ports at
+depth 2. A held step is decided again at the next edge, so its descriptor is sent again. Exemplar row u
+starts at word 24 x ((first + u) mod 10) of ``u_ebank``, and a feeder addresses word 84 x slot + w of its
+SRAM.
 
-5.4 Step kinds and holds
-------------------------
+5.4 Step kinds
+--------------
 
-The sequencer issues three kinds of step. MAC steps (4,608 a map) multiply and accumulate. DRAIN steps
-(256 a map) shift the accumulators toward the output, with tile t shifting in drain steps 32t to
-32t + 31, so values leave in raster order. FILL steps advance with neither, only to move the feed ahead,
-for example before the first map.
+The sequencer issues three kinds of step, as given in the following table.
+
+=====  ============  ====================================================  ===============
+Kind   Number        Control bits                                          Reads
+=====  ============  ====================================================  ===============
+MAC    4,608 a map   ``ctl_mac``, with ``ctl_first`` on the map's first    ``u_ebank``
+                     step and ``ctl_load`` at v = 0
+DRAIN  256 a map     ``ctl_drain`` to tile t in drain steps 32t to 32t +   none
+                     31, so values leave in raster order
+FILL   as needed     none                                                  none
+=====  ============  ====================================================  ===============
+
+Only MAC steps read ``u_ebank``, so DRAIN and FILL steps leave its port free. The search reads depend
+only on the frame (section 4.2). A MAC step is ready unless it loads a slice that the slice-load rule of
+section 4.3 does not yet allow. A ready MAC step is issued even when its frame's word is missing, and
+the frame is then empty, because the missing word belongs to later slices while the step's own slice is
+already in the tile. A MAC step that is not ready is replaced by a FILL step, which moves the feed on
+and changes no accumulator.
+
+After the last MAC step of a map, its drain starts as soon as the post-processor is ready (section 6.3),
+and the map's position, track and flag are taken for the post-processor at that step. The 256 DRAIN
+steps then follow one another, and the next map's MAC steps start after them. The 8 steps that follow
+any DRAIN step are the flush. During the flush a FILL step advances even when its frame's word is
+missing, with an empty frame, and when there is nothing else to do the sequencer issues the flush's
+FILL steps anyway. The last drained values therefore leave the array without waiting for the next map's
+input.
+
+5.5 Holds
+---------
 
 The sequencer holds the array (``adv`` = 0) for the following causes:
 
 - the PAUSE bit is set,
-- the loader has an exemplar beat whose slot is free (the beat is written in the port cycle that the
-  hold frees),
-- the feed frame of a MAC step needs a search word that is not yet written,
-- a drain would start while the post-processor cannot take the whole map,
+- the loader requests a hold for an exemplar beat while the step due is a MAC step, which costs one held
+  step a beat,
+- a drain would start while the post-processor is not ready,
+- a FILL step is due at frame step 0 outside the flush, and its frame has room but its word is not yet
+  written,
 - there is nothing to do.
 
-The presence of a search word is judged from the loader's position in the stream, since the stream
-is in order.
+A loader request while a DRAIN or FILL step is due causes no hold, since the port is free in that step.
+Requirement 3 asks for the array to hold when a needed search row has not arrived. No lane ever
+multiplies without its slice, because a MAC step is issued only once its slice is in the tile. While
+the slice is missing the sequencer issues FILL steps with ``ctl_mac`` = 0, which leave every accumulator
+unchanged, and at the next frame step 0 the missing word holds the array. That hold reaches every lane
+on the fourth edge, as any other.
 
-5.5 Tile stages
+5.6 Tile stages
 ---------------
 
 Every tile input is first captured in a tile input register, and every tile output comes from a
@@ -230,20 +365,31 @@ T3     accumulator (32 bits), which shifts along the chain on drain, and otherwi
        loads (first ? 0 : acc) + sign-extended product
 =====  ===================================================================================
 
-The drain chain starts at lane 0 of row 0, runs through lanes 1 to 15 of row 0 and then lanes 0 to 15 of
-row 1, and shifts in zeros at the tail. ``res_data`` and ``res_valid`` load from the chain head at the
-drain edge, so ``res_valid`` is a one-cycle pulse per value. Lanes and slice registers are clocked through
+``hold_q`` resets to 1, so the array holds during reset. The drain chain starts at lane 0 of row 0, runs
+through lanes 1 to 15 of row 0 and then lanes 0 to 15 of row 1, and shifts in zeros at the tail. A DRAIN
+step shifts at T3, and ``res_data`` and ``res_valid`` load from the chain head at that edge, so
+``res_valid`` is a one-cycle pulse per value. Lanes and slice registers are clocked through
 ``rme_clock_gate``, whose enable comes from ``hold_q`` and the step kind.
 
-5.6 Assertions
+5.7 Assertions
 --------------
 
 The RTL carries the following assertions:
 
-- in the top, every lane holds exactly on the fourth edge after the decision, checked as the depth-3
-  copies equal to ``adv`` delayed by three edges,
-- in the top, the operand register only ever loads the word read for its own step,
-- in the tile, the chunk buffer never overflows, and the next slice is full whenever ``ctl_load`` arrives.
+- in the spine, the depth-3 copies equal ``adv`` delayed by three edges, the tiles take the hold from the
+  depth-2 copies, and at most one tile drains in a cycle,
+- in the exemplar reader, the operand register only ever loads the word read for its own step,
+- in the exemplar reader and the feeders, a read is followed by an advancing edge, and a port never
+  takes a read and a write in one cycle,
+- in the sequencer, a slice load is issued only when the shadow allows it, a word is sent only with
+  room, the feed is never behind the computation nor more than two maps ahead, and the 256th value of a
+  map reaches the post-processor within about 16 advancing steps of its last DRAIN step,
+- at the feature port, no beat is transferred while the core is in reset,
+- in the loader, a beat never lands on an occupied entry, and ``u_ebank`` never holds more than 10 rows,
+- in the tile, the chunk buffer never overflows, and the next slice is full whenever ``ctl_load``
+  arrives,
+- in the post-processor (simulation only), maps arrive whole and in scale order, every interior peak has
+  d > 0, and no record is pushed into a full FIFO.
 
 6. Post-processing
 ==================
@@ -295,16 +441,34 @@ which keeps \|q\| at 2 or less. For example s- = 0, s0 = 10 and s+ = 8 give n = 
 
 The post-processor loads its own copy of the window, influence and penalty with the first value of a
 target's first map. A register write that the core has performed before that cycle applies to that
-target, and a later one to the next target. A drain starts only if the post-processor can take the whole
-map, which means that its pipeline is free and, for a third map, that its two-entry record FIFO has room.
-One line of scores is buffered to give the neighbours on the row axis.
+target, and a later one to the next target. A drain starts only if the post-processor is ready, which
+means that it has finished the last map (section 6.4) and that its two-entry record FIFO is not full,
+whatever the position of the map. One line of scores is buffered to give the neighbours on the row axis.
+
+6.4 Pipeline and widths
+-----------------------
+
+The post-processor takes at most one value a cycle, with any gaps. It has five window stages, a peak
+stage and two refinement stages that the row and column axes share. It computes s at 33 bits and P at
+34 bits and compares them at full width. The record carries P[31:0], which equals P for every response
+that the array can produce (section 6.1). The window loss is computed as
+g = floor((a x (2^16 - W) + 2^15 - 1) / 2^16). The score and the penalty share one unit, which computes
+floor((y x k + 2^15 - 1) / 2^16) with k = 2^16 - m for y >= 0 and k = 2^16 + m for y < 0. For the score
+y is R and m is g, and for the penalty y is S and m is 2^16 - p. Both forms equal those of section 6.1.
+The penalty is applied after each map of scale 0 or 2, and a running best is kept, which scale 1
+replaces when it is equal or higher and scale 2 only when it is higher.
+
+The post-processor is busy from the first value of a map until the map is finished. With the 256th value
+of a map taken at edge E, the map is finished at edge E + 9, and for a third map the record enters the
+FIFO at that edge.
 
 7. Throughput
 =============
 
 The map period is the interval in ``clk`` cycles between the last steps of two consecutive maps, where
-the last step of a map is counted when its 256th drained value reaches the post-processor. The longest
-period with 32 lanes and a continuous input stream is built up in the following table.
+the last step of a map is counted when its 256th drained value reaches the post-processor. The first
+map's period counts from the end of the core reset. The longest period with 32 lanes and a continuous
+input stream is built up in the following table.
 
 ==================================================================  ======
 Item                                                                Cycles
@@ -312,22 +476,21 @@ Item                                                                Cycles
 Compute steps                                                       4,608
 Wait for the first beat of row 15 of the next map (7 x 84 + 1),     589
 with the 256-step drain inside it
-Exemplar writes, 144 a target, in one map of three                  144
+Exemplar beats, one held MAC step each, in one map of three         144
 Restart and pipeline fill                                           about 15
 Longest map period                                                  about 5,360
 ==================================================================  ======
 
 While map m computes, rows 0 to 4 of map m + 1 are written into the slots that phases 0 to 4 of map m
-free, and rows 5 to 7 into the spare third slots of ``u_sbank5`` to ``u_sbank7``. Row 8 needs the slot
-of row 8 of map m, which is read until the map ends, so rows 8 to 20 are written after it. Phase 0 needs
-the first words of rows 0 to 15, and the first beat of row 15 arrives after the 7 x 84 beats of rows 8 to
-14. The period target is 6,200 cycles, which leaves 13 % margin. The mean period is about 5,260, since the
-exemplar writes fall in one map of three.
+free, and rows 5 to 7 into the spare third slots of ``u_sbank5`` to ``u_sbank7``. Row 8 needs the slot of
+row 8 of map m, which is read until the feed finishes phase 5 shortly before the map's last MAC step, so
+rows 8 to 20 are written after it. Phase 0 needs the first words of rows 0 to 15, and the first beat of
+row 15 arrives after the 7 x 84 beats of rows 8 to 14. The period target is 6,200 cycles, which leaves
+13 % margin. The mean period is about 5,260, since the exemplar beats fall in one map of three.
 
 At 1.125 GHz a period of 6,200 cycles lets 384 maps (128 tracks of three scales) finish in
-384 x 6,200 x 0.889 ns = 2.12 ms, within the 2.5 ms budget of a 120 fps frame. At 16 lanes each tile makes
-two passes and each lane keeps one accumulator per pass, so a single raster drain still runs at the end
-of the map. Compute then takes 9,216 cycles and the period is about 9,970 against a target of 10,800.
+384 x 6,200 x 0.889 ns = 2.12 ms, within the 2.5 ms budget of a 120 fps frame. The tile's trial synthesis
+met the clock at 32 lanes by its own estimate, so the 16-lane option of the requirements is not built.
 
 The testbench's sustained-workload run (``+test=workload``) streams at least three targets with no gaps
 and no backpressure, and prints ``FIGURE map_period N``, the longest of six consecutive periods after the
@@ -481,16 +644,20 @@ in a direct form and checks them equal, applies the post-processing of section 6
 with the rules of Winkle-RME interface, section 3, and packs the records. The fixed cases in tests/cases
 carry hand-computed records that the generator checks against the model, and
 ``python3 model/rme_model.py records FILE`` prints the records of any beat file in the same format. The
-testbench is written from this specification and compares every record with the model. Its runs are listed in the following table.
+testbench is written from this specification and compares every record with the model. Its runs are
+listed in the following table.
 
 =====================  =======================================================================
 Run                    Content
 =====================  =======================================================================
 ``+test=workload``     continuous stream of at least three targets, map period figure
-``+test=gaps``         random input gaps, output backpressure and pauses on every cycle position
+``+test=gaps``         random input gaps, output backpressure and pauses on every cycle
+                       position, and the input stopped after row 10 of a scale-0 map that
+                       follows a drain
 ``+test=errors``       early, late and missing TLAST, wrong kind, wrong track, missing maps
 ``+test=resets``       each reset alone in mid-traffic and during an access, a 4-cycle core
-                       reset, an access in the first cycle after each reset
+                       reset, beats offered during a core reset and in the first cycles after
+                       it, an access in the first cycle after each reset
 ``+test=config``       register writes during the third drain under pause and backpressure
 ``+test=extremes``     the fixed cases of tests/cases
 ``+test=regs``         register access, strobes, read-only and unmapped addresses
