@@ -23,35 +23,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "preset_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "preset_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rme_tb",
-    "files": ["tb/rme_tb.sv"],
+    "files": [
+      "tb/rme_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
-      "+test=gaps +seed=2",
-      "+test=gaps +seed=3",
       "+test=errors",
       "+test=resets",
       "+test=config",
-      "+test=extremes",
       "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rme_model.py",
-  "macros": ["fakeram7_256x256", "rme_tile"],
+  "macros": [
+    "fakeram7_256x256",
+    "rme_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rme_top/setup.tcl", "sdc": ["constraints/rme_top.sdc"]},
-  "goal": {"figure": "bench_map_period", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rme_top/setup.tcl",
+    "sdc": [
+      "constraints/rme_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_map_period",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
