@@ -137,14 +137,16 @@ module rme_peak (
     // Refinement sequence
     // ------------------------------------------------------------------------
 
-    // phase 1: best registers final, row axis enters the fit
-    // phase 2: column axis enters the fit
-    // phase 3: row offset done
-    // phase 4: both offsets done
+    // phase 1: best registers final, row neighbours enter the fit
+    // phase 2: column neighbours enter the fit
+    // phase 3: row slope and curvature final
+    // phase 4: row offset final
+    // phase 5: both offsets final, and the map's scaled score is known
     reg phase_1;
     reg phase_2;
     reg phase_3;
     reg phase_4;
+    reg phase_5;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -152,26 +154,43 @@ module rme_peak (
             phase_2 <= 1'b0;
             phase_3 <= 1'b0;
             phase_4 <= 1'b0;
+            phase_5 <= 1'b0;
         end else begin
             phase_1 <= score_valid & (index == 8'd255);
             phase_2 <= phase_1;
             phase_3 <= phase_2;
             phase_4 <= phase_3;
+            phase_5 <= phase_4;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Fit stage 1: slope and curvature
+    // Fit stage 1: neighbours of one axis
     // ------------------------------------------------------------------------
 
-    wire [32:0] minus_score;
-    wire [32:0] plus_score;
-    wire        at_edge;
+    wire fit1_clk;
 
-    assign minus_score = phase_1 ? upper_score : left_score;
-    assign plus_score = phase_1 ? lower_score : right_score;
-    assign at_edge = phase_1 ? (best_row == 4'd0) | (best_row == 4'd15)
-                             : (best_column == 4'd0) | (best_column == 4'd15);
+    reg [32:0] minus_score;
+    reg [32:0] plus_score;
+    reg        edge_1;
+
+    rme_clock_gate u_cg_fit1 (
+        .clk         (clk),
+        .enable      (phase_1 | phase_2),
+        .test_enable (scan_en),
+        .gclk        (fit1_clk)
+    );
+
+    always @(posedge fit1_clk) begin
+        minus_score <= phase_1 ? upper_score : left_score;
+        plus_score <= phase_1 ? lower_score : right_score;
+        edge_1 <= phase_1 ? (best_row == 4'd0) | (best_row == 4'd15)
+                          : (best_column == 4'd0) | (best_column == 4'd15);
+    end
+
+    // ------------------------------------------------------------------------
+    // Fit stage 2: slope and curvature
+    // ------------------------------------------------------------------------
 
     wire signed [33:0] minus_34;
     wire signed [33:0] plus_34;
@@ -185,69 +204,12 @@ module rme_peak (
     assign plus_35 = {{2{plus_score[32]}}, plus_score};
     assign best_35 = {{2{best_score[32]}}, best_score};
 
-    wire fit1_clk;
+    wire fit2_clk;
 
     reg signed [33:0] slope;
     reg signed [33:0] slope_negated;
     reg signed [34:0] curvature;
-    reg               edge_1;
-
-    rme_clock_gate u_cg_fit1 (
-        .clk         (clk),
-        .enable      (phase_1 | phase_2),
-        .test_enable (scan_en),
-        .gclk        (fit1_clk)
-    );
-
-    // slope n = s+ - s-, curvature t = 2 s0 - s- - s+ (d = 2t)
-    always @(posedge fit1_clk) begin
-        slope <= plus_34 - minus_34;
-        slope_negated <= minus_34 - plus_34;
-        curvature <= (best_35 <<< 1) - minus_35 - plus_35;
-        edge_1 <= at_edge;
-    end
-
-    // ------------------------------------------------------------------------
-    // Fit stage 2: quarter-cell offset
-    // ------------------------------------------------------------------------
-
-    // 8|n| against d and 3d is compared as 4|n| against t and 3t. Away from
-    // the edges the earlier neighbour lies strictly below the first maximum,
-    // so t > 0 there and the rule for d = 0 needs no logic.
-    wire               slope_negative;
-    wire        [33:0] magnitude;
-    wire signed [37:0] scaled;
-    wire signed [37:0] curvature_38;
-    wire signed [37:0] margin_single;
-    wire signed [37:0] margin_triple;
-    reg         [1:0]  step;
-    wire        [2:0]  offset;
-
-    assign slope_negative = slope[33];
-    assign magnitude = slope_negative ? slope_negated : slope;
-    assign scaled = {2'b00, magnitude, 2'b00};
-    assign curvature_38 = {{3{curvature[34]}}, curvature};
-    assign margin_single = scaled - curvature_38;
-    assign margin_triple = scaled - curvature_38 - (curvature_38 <<< 1);
-
-    always @(*) begin
-        if (edge_1) begin
-            step = 2'd0;
-        end else if (!margin_triple[37]) begin
-            step = 2'd2;
-        end else if (!margin_single[37]) begin
-            step = 2'd1;
-        end else begin
-            step = 2'd0;
-        end
-    end
-
-    assign offset = slope_negative ? (3'd0 - {1'b0, step}) : {1'b0, step};
-
-    wire fit2_clk;
-
-    reg [2:0] row_offset;
-    reg [2:0] column_offset;
+    reg               edge_2;
 
     rme_clock_gate u_cg_fit2 (
         .clk         (clk),
@@ -256,8 +218,77 @@ module rme_peak (
         .gclk        (fit2_clk)
     );
 
-    // Two-place shift: after phase 3 the row offset has moved up one place.
+    // slope n = s+ - s-, curvature t = 2 s0 - s- - s+ (d = 2t)
     always @(posedge fit2_clk) begin
+        slope <= plus_34 - minus_34;
+        slope_negated <= minus_34 - plus_34;
+        curvature <= (best_35 <<< 1) - minus_35 - plus_35;
+        edge_2 <= edge_1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Fit stage 3: quarter-cell offset
+    // ------------------------------------------------------------------------
+
+    // 8|n| against d and 3d is compared as 4|n| against t and 3t. Away from
+    // the edges the earlier neighbour lies strictly below the first maximum,
+    // so t > 0 there and the rule for d = 0 needs no logic. Both signs of n
+    // are compared at once and the sign of n only picks the result, to keep
+    // it off the adders.
+    wire signed [37:0] curvature_38;
+    wire signed [37:0] rising_38;
+    wire signed [37:0] falling_38;
+    wire signed [37:0] rising_single;
+    wire signed [37:0] rising_triple;
+    wire signed [37:0] falling_single;
+    wire signed [37:0] falling_triple;
+
+    assign curvature_38 = {{3{curvature[34]}}, curvature};
+    assign rising_38 = {{2{slope[33]}}, slope, 2'b00};
+    assign falling_38 = {{2{slope_negated[33]}}, slope_negated, 2'b00};
+    assign rising_single = rising_38 - curvature_38;
+    assign rising_triple = rising_38 - curvature_38 - (curvature_38 <<< 1);
+    assign falling_single = falling_38 - curvature_38;
+    assign falling_triple = falling_38 - curvature_38 - (curvature_38 <<< 1);
+
+    wire       slope_negative;
+    wire       single_reached;
+    wire       triple_reached;
+    reg  [1:0] step;
+    wire [2:0] offset;
+
+    assign slope_negative = slope[33];
+    assign single_reached = slope_negative ? !falling_single[37] : !rising_single[37];
+    assign triple_reached = slope_negative ? !falling_triple[37] : !rising_triple[37];
+
+    always @(*) begin
+        if (edge_2) begin
+            step = 2'd0;
+        end else if (triple_reached) begin
+            step = 2'd2;
+        end else if (single_reached) begin
+            step = 2'd1;
+        end else begin
+            step = 2'd0;
+        end
+    end
+
+    assign offset = slope_negative ? (3'd0 - {1'b0, step}) : {1'b0, step};
+
+    wire fit3_clk;
+
+    reg [2:0] row_offset;
+    reg [2:0] column_offset;
+
+    rme_clock_gate u_cg_fit3 (
+        .clk         (clk),
+        .enable      (phase_3 | phase_4),
+        .test_enable (scan_en),
+        .gclk        (fit3_clk)
+    );
+
+    // Two-place shift: after phase 4 the row offset has moved up one place.
+    always @(posedge fit3_clk) begin
         row_offset <= column_offset;
         column_offset <= offset;
     end
@@ -268,13 +299,13 @@ module rme_peak (
 
     assign peak_valid = phase_1;
     assign peak_score = best_score;
-    assign refine_valid = phase_4;
+    assign refine_valid = phase_5;
     assign row_position = {2'b00, best_row, 2'b00} + {{5{row_offset[2]}}, row_offset};
     assign column_position = {2'b00, best_column, 2'b00} + {{5{column_offset[2]}}, column_offset};
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (rst_n && (phase_2 || phase_3) && !edge_1 && (curvature <= 35'sd0)) begin
+        if (rst_n && (phase_3 || phase_4) && !edge_2 && (curvature <= 35'sd0)) begin
             $error("rme_peak: interior peak without curvature");
         end
     end

@@ -182,6 +182,7 @@ module rme_postproc (
     assign record = {target_error, 6'd0, target_track, record_scale, record_row, record_column, record_score};
 
     wire fifo_full;
+    wire record_taken;
 
     rme_record_fifo u_fifo (
         .clk          (clk),
@@ -193,10 +194,30 @@ module rme_postproc (
         .m_res_tvalid (m_res_tvalid),
         .m_res_tready (m_res_tready),
         .m_res_tdata  (m_res_tdata),
-        .fire         (rec_fire)
+        .fire         (record_taken)
     );
 
-    assign rec_error = m_res_tdata[63];
+    // ------------------------------------------------------------------------
+    // Record counts
+    // ------------------------------------------------------------------------
+
+    // The counts leave from registers, one cycle after the transfer, because
+    // m_res_tready arrives late and the register file is far from the port.
+    reg taken_reported;
+    reg error_reported;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            taken_reported <= 1'b0;
+            error_reported <= 1'b0;
+        end else begin
+            taken_reported <= record_taken;
+            error_reported <= record_taken & m_res_tdata[63];
+        end
+    end
+
+    assign rec_fire = taken_reported;
+    assign rec_error = error_reported;
 
     // ------------------------------------------------------------------------
     // Ready

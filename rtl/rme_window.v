@@ -101,19 +101,20 @@ module rme_window (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: W = rhu(w[i] * w[j] / 2^16)
+    // Stage 2: partial products of w[i] * w[j]
     // ------------------------------------------------------------------------
 
-    wire [31:0] weight_product;
-
-    assign weight_product = row_weight_1 * column_weight_1 + 32'd32768;
-
+    // Every product in this unit is split into slices of at most six
+    // multiplier bits, with one register stage for the slices and one for
+    // their sum, so no stage holds a whole multiplier.
     wire stage2_clk;
 
     reg        valid_2;
     reg        first_2;
     reg [31:0] data_2;
-    reg [15:0] weight_2;
+    reg [21:0] weight_low_2;
+    reg [20:0] weight_middle_2;
+    reg [20:0] weight_high_2;
 
     rme_clock_gate u_cg_stage2 (
         .clk         (clk),
@@ -125,27 +126,31 @@ module rme_window (
     always @(posedge stage2_clk) begin
         first_2 <= first_1;
         data_2 <= data_1;
-        weight_2 <= weight_product[31:16];
+        weight_low_2 <= row_weight_1 * column_weight_1[5:0];
+        weight_middle_2 <= row_weight_1 * column_weight_1[10:6];
+        weight_high_2 <= row_weight_1 * column_weight_1[15:11];
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: g = a - rhu(a * W / 2^16)
+    // Stage 3: 2^16 - W, with W = rhu(w[i] * w[j] / 2^16)
     // ------------------------------------------------------------------------
 
-    // Written as floor((a * (2^16 - W) + 2^15 - 1) / 2^16), which is the same
-    // value and builds as one product tree without a subtractor behind it.
-    wire [15:0] weight_complement;
-    wire [32:0] loss_product;
+    // 2^16 - floor((x + 2^15) / 2^16) equals floor((2^32 + 2^15 - 1 - x) / 2^16),
+    // so the complement comes from the same sum without a second adder.
+    wire [31:0] weight_product;
+    wire [32:0] complement_sum;
 
-    assign weight_complement = ~weight_2;
-    assign loss_product = influence_copy * weight_complement + {17'd0, influence_copy} + 33'd32767;
+    assign weight_product = {10'd0, weight_low_2}
+                          + {5'd0, weight_middle_2, 6'd0}
+                          + {weight_high_2, 11'd0};
+    assign complement_sum = 33'h1_0000_7FFF - {1'b0, weight_product};
 
     wire stage3_clk;
 
     reg        valid_3;
     reg        first_3;
     reg [31:0] data_3;
-    reg [15:0] loss_3;
+    reg [16:0] complement_3;
 
     rme_clock_gate u_cg_stage3 (
         .clk         (clk),
@@ -157,102 +162,170 @@ module rme_window (
     always @(posedge stage3_clk) begin
         first_3 <= first_2;
         data_3 <= data_2;
-        loss_3 <= loss_product[31:16];
+        complement_3 <= complement_sum[32:16];
     end
 
     // ------------------------------------------------------------------------
-    // Stage 4: partial products of the loss
+    // Stage 4: partial products of a * (2^16 - W)
     // ------------------------------------------------------------------------
-
-    // Score and penalty both have the form y = x - rhu(|x| * m / 2^16), which
-    // equals floor((x * k + 2^15 - 1) / 2^16) with k = 2^16 - m for x >= 0 and
-    // k = 2^16 + m for x < 0. The product is split at bit 9 of k, and the +1
-    // that some cases need is added as one more row (add_operand).
-    //   case                    m           multiplier   add_operand
-    //   score, x >= 0           g           {0, ~g}      1
-    //   score, x < 0            g           {1, g}       0
-    //   scale 0 or 2, x >= 0    2^16 - p    {0, p}       0
-    //   scale 0 or 2, x < 0     2^16 - p    {1, ~p}      1
-    //   scale 1                 0           {1, 0}       0
-    wire [32:0] operand;
-    wire        negative;
-    reg  [16:0] multiplier;
-    reg         add_operand;
-
-    assign operand = pen_valid ? pen_score : {data_3[31], data_3};
-    assign negative = operand[32];
-
-    always @(*) begin
-        if (!pen_valid) begin
-            multiplier = negative ? {1'b1, loss_3} : {1'b0, ~loss_3};
-            add_operand = !negative;
-        end else if (pen_scale == 2'd1) begin
-            multiplier = 17'h10000;
-            add_operand = 1'b0;
-        end else begin
-            multiplier = negative ? {1'b1, ~penalty_copy} : {1'b0, penalty_copy};
-            add_operand = negative;
-        end
-    end
-
-    wire signed [42:0] operand_term;
-    wire signed [42:0] low_product;
-    wire signed [42:0] high_product;
-
-    assign operand_term = add_operand ? {{10{operand[32]}}, operand} : 43'd0;
-    assign low_product = $signed(operand) * $signed({1'b0, multiplier[8:0]}) + operand_term;
-    assign high_product = $signed(operand) * $signed({1'b0, multiplier[16:9]});
 
     wire stage4_clk;
 
-    reg                valid_4;
-    reg                pen_4;
-    reg                first_4;
-    reg  signed [42:0] low_product_4;
-    reg  signed [42:0] high_product_4;
+    reg        valid_4;
+    reg        first_4;
+    reg [31:0] data_4;
+    reg [21:0] loss_low_4;
+    reg [21:0] loss_middle_4;
+    reg [19:0] loss_high_4;
 
     rme_clock_gate u_cg_stage4 (
         .clk         (clk),
-        .enable      (valid_3 | pen_valid),
+        .enable      (valid_3),
         .test_enable (scan_en),
         .gclk        (stage4_clk)
     );
 
+    // 2^16 - W is at most 2^16, so the high slice stays below 2^20.
     always @(posedge stage4_clk) begin
         first_4 <= first_3;
-        low_product_4 <= low_product;
-        high_product_4 <= high_product;
+        data_4 <= data_3;
+        loss_low_4 <= influence_copy * complement_3[5:0];
+        loss_middle_4 <= influence_copy * complement_3[11:6];
+        loss_high_4 <= influence_copy * complement_3[16:12];
     end
 
     // ------------------------------------------------------------------------
-    // Stage 5: sum, round and scale
+    // Stage 5: g = a - rhu(a * W / 2^16) and the scaling operands
     // ------------------------------------------------------------------------
 
-    wire signed [51:0] low_term;
-    wire signed [51:0] high_term;
-    wire signed [51:0] loss_sum;
+    // g = floor((a * (2^16 - W) + 2^15 - 1) / 2^16), and 2^16 - g is taken
+    // from the same sum as floor((2^32 + 2^15 - a * (2^16 - W)) / 2^16).
+    wire [31:0] loss_product;
+    wire [31:0] loss_sum;
+    wire [32:0] keep_sum;
+    wire [15:0] loss;
+    wire [16:0] keep;
 
-    assign low_term = {{9{low_product_4[42]}}, low_product_4};
-    assign high_term = {high_product_4, 9'd0};
-    assign loss_sum = low_term + high_term + 52'sd32767;
+    assign loss_product = {10'd0, loss_low_4}
+                        + {4'd0, loss_middle_4, 6'd0}
+                        + {loss_high_4, 12'd0};
+    assign loss_sum = loss_product + 32'd32767;
+    assign keep_sum = 33'h1_0000_8000 - {1'b0, loss_product};
+    assign loss = loss_sum[31:16];
+    assign keep = keep_sum[32:16];
+
+    // Score and penalty both have the form y = x - rhu(|x| * m / 2^16), which
+    // equals floor((x * k + 2^15 - 1) / 2^16) with k = 2^16 - m for x >= 0 and
+    // k = 2^16 + m for x < 0.
+    //   case                    m           k
+    //   score, x >= 0           g           2^16 - g
+    //   score, x < 0            g           2^16 + g
+    //   scale 0 or 2, x >= 0    2^16 - p    p
+    //   scale 0 or 2, x < 0     2^16 - p    2^17 - p
+    //   scale 1                 0           2^16
+    wire [17:0] penalty_negative;
+    wire [17:0] score_multiplier;
+    reg  [17:0] penalty_multiplier;
+    wire [32:0] operand;
+    wire [17:0] multiplier;
+
+    assign penalty_negative = 18'h2_0000 - {2'b00, penalty_copy};
+    assign score_multiplier = data_4[31] ? {2'b01, loss} : {1'b0, keep};
+
+    always @(*) begin
+        if (pen_scale == 2'd1) begin
+            penalty_multiplier = 18'h1_0000;
+        end else if (pen_score[32]) begin
+            penalty_multiplier = penalty_negative;
+        end else begin
+            penalty_multiplier = {2'b00, penalty_copy};
+        end
+    end
+
+    assign operand = pen_valid ? pen_score : {data_4[31], data_4};
+    assign multiplier = pen_valid ? penalty_multiplier : score_multiplier;
 
     wire stage5_clk;
 
     reg        valid_5;
     reg        pen_5;
     reg        first_5;
-    reg [33:0] result_5;
+    reg [32:0] operand_5;
+    reg [17:0] multiplier_5;
 
     rme_clock_gate u_cg_stage5 (
         .clk         (clk),
-        .enable      (valid_4 | pen_4),
+        .enable      (valid_4 | pen_valid),
         .test_enable (scan_en),
         .gclk        (stage5_clk)
     );
 
     always @(posedge stage5_clk) begin
         first_5 <= first_4;
-        result_5 <= loss_sum[49:16];
+        operand_5 <= operand;
+        multiplier_5 <= multiplier;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: partial products of x * k
+    // ------------------------------------------------------------------------
+
+    // The slices here are five and four bits wide, because the operand is
+    // twice as wide as a weight.
+    wire stage6_clk;
+
+    reg                valid_6;
+    reg                pen_6;
+    reg                first_6;
+    reg  signed [38:0] scaled_low_6;
+    reg  signed [38:0] scaled_second_6;
+    reg  signed [37:0] scaled_third_6;
+    reg  signed [37:0] scaled_high_6;
+
+    rme_clock_gate u_cg_stage6 (
+        .clk         (clk),
+        .enable      (valid_5 | pen_5),
+        .test_enable (scan_en),
+        .gclk        (stage6_clk)
+    );
+
+    always @(posedge stage6_clk) begin
+        first_6 <= first_5;
+        scaled_low_6 <= $signed(operand_5) * $signed({1'b0, multiplier_5[4:0]});
+        scaled_second_6 <= $signed(operand_5) * $signed({1'b0, multiplier_5[9:5]});
+        scaled_third_6 <= $signed(operand_5) * $signed({1'b0, multiplier_5[13:10]});
+        scaled_high_6 <= $signed(operand_5) * $signed({1'b0, multiplier_5[17:14]});
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 7: sum, round and scale
+    // ------------------------------------------------------------------------
+
+    wire signed [51:0] scaled_sum;
+
+    assign scaled_sum = {{13{scaled_low_6[38]}}, scaled_low_6}
+                      + {{8{scaled_second_6[38]}}, scaled_second_6, 5'd0}
+                      + {{4{scaled_third_6[37]}}, scaled_third_6, 10'd0}
+                      + {scaled_high_6, 14'd0}
+                      + 52'sd32767;
+
+    wire stage7_clk;
+
+    reg        valid_7;
+    reg        pen_7;
+    reg        first_7;
+    reg [33:0] result_7;
+
+    rme_clock_gate u_cg_stage7 (
+        .clk         (clk),
+        .enable      (valid_6 | pen_6),
+        .test_enable (scan_en),
+        .gclk        (stage7_clk)
+    );
+
+    always @(posedge stage7_clk) begin
+        first_7 <= first_6;
+        result_7 <= scaled_sum[49:16];
     end
 
     // ------------------------------------------------------------------------
@@ -265,30 +338,36 @@ module rme_window (
             valid_2 <= 1'b0;
             valid_3 <= 1'b0;
             valid_4 <= 1'b0;
-            pen_4 <= 1'b0;
             valid_5 <= 1'b0;
             pen_5 <= 1'b0;
+            valid_6 <= 1'b0;
+            pen_6 <= 1'b0;
+            valid_7 <= 1'b0;
+            pen_7 <= 1'b0;
         end else begin
             valid_1 <= in_valid;
             valid_2 <= valid_1;
             valid_3 <= valid_2;
             valid_4 <= valid_3;
-            pen_4 <= pen_valid;
             valid_5 <= valid_4;
-            pen_5 <= pen_4;
+            pen_5 <= pen_valid;
+            valid_6 <= valid_5;
+            pen_6 <= pen_5;
+            valid_7 <= valid_6;
+            pen_7 <= pen_6;
         end
     end
 
-    assign score_valid = valid_5;
-    assign score_first = first_5;
-    assign score = result_5[32:0];
-    assign pen_done = pen_5;
-    assign pen_result = result_5;
+    assign score_valid = valid_7;
+    assign score_first = first_7;
+    assign score = result_7[32:0];
+    assign pen_done = pen_7;
+    assign pen_result = result_7;
 
 `ifndef SYNTHESIS
-    // The penalty pass uses stage 4 only while no response value is there.
+    // The penalty pass uses stage 5 only while no response value is there.
     always @(posedge clk) begin
-        if (rst_n && pen_valid && valid_3) begin
+        if (rst_n && pen_valid && valid_4) begin
             $error("rme_window: penalty pass collides with a response value");
         end
     end
