@@ -3,11 +3,9 @@
 // ============================================================================
 
 module rme_lane (
-    input  wire        clk,
-    input  wire        scan_en,
-    input  wire        operand_enable,
-    input  wire        product_enable,
-    input  wire        accum_enable,
+    input  wire        operand_clk,
+    input  wire        product_clk,
+    input  wire        accum_clk,
     input  wire [7:0]  operand,
     input  wire [7:0]  search,
     input  wire        first,
@@ -15,35 +13,6 @@ module rme_lane (
     input  wire [31:0] drain_in,
     output wire [31:0] accum
 );
-
-    // ------------------------------------------------------------------------
-    // Clock gates
-    // ------------------------------------------------------------------------
-
-    wire operand_clk;
-    wire product_clk;
-    wire accum_clk;
-
-    rme_clock_gate u_operand_gate (
-        .clk         (clk),
-        .enable      (operand_enable),
-        .test_enable (scan_en),
-        .gclk        (operand_clk)
-    );
-
-    rme_clock_gate u_product_gate (
-        .clk         (clk),
-        .enable      (product_enable),
-        .test_enable (scan_en),
-        .gclk        (product_clk)
-    );
-
-    rme_clock_gate u_accum_gate (
-        .clk         (clk),
-        .enable      (accum_enable),
-        .test_enable (scan_en),
-        .gclk        (accum_clk)
-    );
 
     // ------------------------------------------------------------------------
     // T1 operand register

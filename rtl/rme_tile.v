@@ -158,19 +158,45 @@ module rme_tile #(
                 .lane_bytes (lane_bytes)
             );
 
+            // One lane clock gate per stage and row. The enables are the same
+            // in both rows, but the rows stand in bands of their own, and a
+            // gate per band keeps every gated clock net inside it.
+            wire operand_clk;
+            wire product_clk;
+            wire accum_clk;
+
+            rme_clock_gate u_operand_gate (
+                .clk         (clk),
+                .enable      (operand_enable),
+                .test_enable (scan_en),
+                .gclk        (operand_clk)
+            );
+
+            rme_clock_gate u_product_gate (
+                .clk         (clk),
+                .enable      (product_enable),
+                .test_enable (scan_en),
+                .gclk        (product_clk)
+            );
+
+            rme_clock_gate u_accum_gate (
+                .clk         (clk),
+                .enable      (accum_enable),
+                .test_enable (scan_en),
+                .gclk        (accum_clk)
+            );
+
             for (j = 0; j < COLUMNS; j = j + 1) begin : g_column
                 rme_lane u_lane (
-                    .clk            (clk),
-                    .scan_en        (scan_en),
-                    .operand_enable (operand_enable),
-                    .product_enable (product_enable),
-                    .accum_enable   (accum_enable),
-                    .operand        (op_q),
-                    .search         (lane_bytes[8*j +: 8]),
-                    .first          (first_t1),
-                    .drain          (drain_t1),
-                    .drain_in       (chain[32*(COLUMNS*p+j+1) +: 32]),
-                    .accum          (chain[32*(COLUMNS*p+j) +: 32])
+                    .operand_clk (operand_clk),
+                    .product_clk (product_clk),
+                    .accum_clk   (accum_clk),
+                    .operand     (op_q),
+                    .search      (lane_bytes[8*j +: 8]),
+                    .first       (first_t1),
+                    .drain       (drain_t1),
+                    .drain_in    (chain[32*(COLUMNS*p+j+1) +: 32]),
+                    .accum       (chain[32*(COLUMNS*p+j) +: 32])
                 );
             end
         end
