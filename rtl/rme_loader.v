@@ -12,7 +12,7 @@ module rme_loader (
     input  wire [255:0] s_data,
     input  wire [8:0]   s_user,
     input  wire         s_last,
-    output wire         s_ready,
+    output reg          s_ready,
 
     // Bank reads decided for the next port cycle but one (depth 0)
     input  wire         search_read0,
@@ -73,7 +73,15 @@ module rme_loader (
     wire grant;
     wire pop   = grant;
 
-    assign s_ready = ~(entry_valid[0] & entry_valid[1]);
+    reg [1:0] valid_next;
+
+    always @(*) begin
+        valid_next = entry_valid;
+        if (push)
+            valid_next[write_ptr] = 1'b1;
+        if (pop)
+            valid_next[read_ptr] = 1'b0;
+    end
 
     wire entry_clk0;
     wire entry_clk1;
@@ -107,12 +115,15 @@ module rme_loader (
         end
     end
 
+    // TREADY comes from a register of its own that is low in reset, so the
+    // port takes no beat until the loader has left reset.
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 2'b00;
             write_ptr   <= 1'b0;
             read_ptr    <= 1'b0;
             data_sel    <= 1'b0;
+            s_ready     <= 1'b0;
         end else begin
             if (push)
                 write_ptr <= ~write_ptr;
@@ -120,10 +131,8 @@ module rme_loader (
                 read_ptr <= ~read_ptr;
                 data_sel <= read_ptr;
             end
-            if (push)
-                entry_valid[write_ptr] <= 1'b1;
-            if (pop)
-                entry_valid[read_ptr] <= 1'b0;
+            entry_valid <= valid_next;
+            s_ready     <= ~(valid_next[0] & valid_next[1]);
         end
     end
 
@@ -495,6 +504,11 @@ module rme_loader (
 
     // A push never lands on an occupied entry.
     a_push_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !entry_valid[write_ptr]);
+
+    // TREADY is high exactly while an entry is free, one cycle after reset
+    // excepted.
+    a_ready_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        $past(rst_n) |-> (s_ready == ~(entry_valid[0] & entry_valid[1])));
 
     // Allocation never runs past the ring.
     a_exemplar_ring: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) exemplar_in_use <= 4'd10);

@@ -249,13 +249,15 @@ module rme_sequencer (
 
     // A step that is not ready waits at the frame start for the word. A
     // ready step goes on with an empty frame, because the missing word may
-    // belong to the next map while this one still has its slices.
-    wire fill_go   = (computing & ~mac_ready & ~wait_word) | flushing;
+    // belong to the next map while this one still has its slices. Within
+    // the flush steps after a drain the wait is skipped as well, so that the
+    // last drained values are not stranded in the array behind a word of
+    // the next map that the stream has not yet delivered.
+    wire fill_go   = (computing & ~mac_ready & (~wait_word | flush_active)) | flushing;
 
     wire advance  = ~pause & (drain_go | mac_go | fill_go);
     wire do_mac   = ~pause & mac_go;
     wire do_drain = ~pause & drain_go;
-    wire do_fill  = ~pause & fill_go;
     wire do_send  = advance & send;
     wire do_load  = do_mac & slice_start;
 
@@ -533,7 +535,7 @@ module rme_sequencer (
                     end
                     if (drain_count == 8'd255)
                         draining <= 1'b0;
-                end else if (do_fill && flush_active) begin
+                end else if (flush_active) begin
                     flush_count  <= flush_count - 4'd1;
                     flush_active <= (flush_count != 4'd1);
                 end
@@ -587,5 +589,32 @@ module rme_sequencer (
 
     // The feed is never behind the compute map, nor more than two maps ahead.
     a_feed_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (feed_map - compute_map) <= 3'd2);
+
+`ifndef SYNTHESIS
+    // The last value of a map reaches the post-processor within TAIL_STEPS
+    // steps of its last drain step. Steps held by PAUSE or by an exemplar
+    // write are not counted, every other cycle is.
+    localparam [4:0] TAIL_STEPS = 5'd16;
+
+    reg       tail_open;
+    reg [4:0] tail_steps;
+    wire      tail_step = advance | ~(pause | hold_request);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tail_open  <= 1'b0;
+            tail_steps <= 5'd0;
+        end else if (do_drain && drain_count == 8'd255) begin
+            tail_open  <= 1'b1;
+            tail_steps <= 5'd0;
+        end else if (pp_valid && value_count == 8'd255) begin
+            tail_open  <= 1'b0;
+        end else if (tail_open && tail_step && tail_steps != 5'd31) begin
+            tail_steps <= tail_steps + 5'd1;
+        end
+    end
+
+    a_drain_tail: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tail_open |-> (tail_steps <= TAIL_STEPS));
+`endif
 
 endmodule

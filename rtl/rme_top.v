@@ -158,7 +158,9 @@ module rme_top (
     // Loader
     // ------------------------------------------------------------------------
 
-    // The feature port accepts nothing while the core is in reset.
+    // The loader's ready register only learns of a core reset on the edge
+    // that already resets the loader. The synchronized reset therefore also
+    // gates the port, so that no beat is taken on that edge.
     assign s_feat_tready = loader_ready & core_rst_n;
 
     rme_loader u_loader (
@@ -802,5 +804,16 @@ module rme_top (
         .core_reset_status (core_reset_status),
         .irq_level         (irq_level)
     );
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // Neither stream moves while the core is in reset.
+    a_feat_reset: assert property (@(posedge clk)
+        (core_rst_n === 1'b0) |-> !(s_feat_tvalid && s_feat_tready));
+
+    a_res_reset: assert property (@(posedge clk)
+        (core_rst_n === 1'b0) |-> !m_res_tvalid);
 
 endmodule
