@@ -12,7 +12,7 @@ module rme_loader (
     input  wire [255:0] s_data,
     input  wire [8:0]   s_user,
     input  wire         s_last,
-    output reg          s_ready,
+    output wire         s_ready,
 
     // Bank reads decided for the next port cycle but one (depth 0)
     input  wire         search_read0,
@@ -25,7 +25,8 @@ module rme_loader (
     // Hold request for an exemplar write
     output reg          hold_request,
 
-    // Bank writes for the next port cycle
+    // Bank writes for the next port cycle, and the head word, which the
+    // bank block registers on the grant
     output wire [7:0]   search_write,
     output wire         exemplar_write,
     output wire [7:0]   write_addr,
@@ -58,14 +59,14 @@ module rme_loader (
     // Input buffer
     // ------------------------------------------------------------------------
 
-    // Two entries. An entry is freed when its write is granted and is kept
-    // one more cycle as the write data of that port cycle.
+    // Two entries. An entry is freed when its write is granted, and the
+    // bank block registers the head word on that edge.
     reg [1:0]   entry_valid;
     reg [8:0]   entry_user [0:1];
     reg [1:0]   entry_last;
     reg         write_ptr;
     reg         read_ptr;
-    reg         data_sel;
+    reg         entry_free;
     reg [255:0] entry_data0;
     reg [255:0] entry_data1;
 
@@ -115,26 +116,26 @@ module rme_loader (
         end
     end
 
-    // TREADY comes from a register of its own that is low in reset, so the
-    // port takes no beat until the loader has left reset.
+    // TREADY is the free-entry register gated by the loader's own reset
+    // copy. A beat offered on the edge that resets the loader would be lost,
+    // and the copy is low from the cycle before that edge.
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 2'b00;
             write_ptr   <= 1'b0;
             read_ptr    <= 1'b0;
-            data_sel    <= 1'b0;
-            s_ready     <= 1'b0;
+            entry_free  <= 1'b1;
         end else begin
             if (push)
                 write_ptr <= ~write_ptr;
-            if (pop) begin
+            if (pop)
                 read_ptr <= ~read_ptr;
-                data_sel <= read_ptr;
-            end
             entry_valid <= valid_next;
-            s_ready     <= ~(valid_next[0] & valid_next[1]);
+            entry_free  <= ~(valid_next[0] & valid_next[1]);
         end
     end
+
+    assign s_ready = entry_free & rst_n;
 
     // Head of the buffer. TUSER and TLAST of the head are kept in registers
     // of their own, loaded when the head changes, to keep the buffer's read
@@ -153,7 +154,7 @@ module rme_loader (
     wire [1:0] head_kind  = head_user[1:0];
     wire [6:0] head_track = head_user[8:2];
 
-    assign write_data = data_sel ? entry_data1 : entry_data0;
+    assign write_data = read_ptr ? entry_data1 : entry_data0;
 
     // ------------------------------------------------------------------------
     // Port reads of the coming cycle (depth-1 copies)

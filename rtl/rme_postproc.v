@@ -19,6 +19,7 @@ module rme_postproc (
     input  wire [15:0]  cfg_penalty,
 
     output wire         ready,
+    output wire         room,
 
     output wire         m_res_tvalid,
     input  wire         m_res_tready,
@@ -220,7 +221,7 @@ module rme_postproc (
     assign rec_error = error_reported;
 
     // ------------------------------------------------------------------------
-    // Ready
+    // Ready and room
     // ------------------------------------------------------------------------
 
     // A map holds the post-processor from its first value until its offsets
@@ -235,7 +236,11 @@ module rme_postproc (
         end
     end
 
-    assign ready = !busy & !fifo_full;
+    // Only a third map pushes a record, so the sequencer asks for room only
+    // before that map's drain. Maps at positions 0 and 1 keep their running
+    // best while records wait.
+    assign ready = !busy;
+    assign room = !fifo_full;
 
 `ifndef SYNTHESIS
     // ------------------------------------------------------------------------
@@ -269,6 +274,9 @@ module rme_postproc (
             end
             if (pen_done) begin
                 pen_seen <= 1'b1;
+            end
+            if (map_start && in_pos == 2'd2 && fifo_full) begin
+                $error("rme_postproc: a third map started with the record FIFO full");
             end
             if (refine_valid) begin
                 if (!pen_seen) begin

@@ -11,6 +11,7 @@ module rme_sequencer (
     input  wire         pause,
     input  wire         hold_request,
     input  wire         pp_ready,
+    input  wire         pp_room,
 
     // Map descriptors from the loader
     input  wire [2:0]   map_tail,
@@ -244,7 +245,8 @@ module rme_sequencer (
     // the feed or flush the pipeline), or a hold.
     wire computing = compute_map_ok & ~draining & ~drain_pending;
     wire flushing  = ~compute_map_ok & ~draining & ~drain_pending & flush_active;
-    wire drain_go  = draining | (drain_pending & pp_ready);
+    wire drain_ok  = pp_ready & ((compute_pos != 2'd2) | pp_room);
+    wire drain_go  = draining | (drain_pending & drain_ok);
     wire mac_go    = computing & mac_ready & ~hold_request;
 
     // A step that is not ready waits at the frame start for the word. A
@@ -586,6 +588,10 @@ module rme_sequencer (
 
     // The shadow never runs past the tile buffers.
     a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) do_send |-> room);
+
+    // A third map drains only into a record FIFO with room.
+    a_drain_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (drain_start && compute_pos == 2'd2) |-> (pp_ready && pp_room));
 
     // The feed is never behind the compute map, nor more than two maps ahead.
     a_feed_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (feed_map - compute_map) <= 3'd2);

@@ -1,11 +1,18 @@
 // ============================================================================
-// rme_spine.v  Advance copies, operand stages, feed and result stages
+// rme_spine.v  Reset and advance copies, operand, feed and result stages
 // ============================================================================
 
 module rme_spine (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+
+    // Reset copies, one register after the synchronizer
+    output wire         loader_rst_n,
+    output wire         bank_rst_n,
+    output wire         sequencer_rst_n,
+    output wire         postproc_rst_n,
+    output wire [7:0]   tile_rst_n,
 
     // Advance decision, depth 0
     input  wire         adv0,
@@ -45,6 +52,35 @@ module rme_spine (
 
     genvar t;
     genvar p;
+    integer k;
+
+    // ------------------------------------------------------------------------
+    // Reset copies
+    // ------------------------------------------------------------------------
+
+    // The synchronized reset reaches every unit through one register of its
+    // own: the loader, the bank block (feeders, exemplar reader, rotation and
+    // stage A), the sequencer, the post-processor with the register file
+    // beside it, and one per facing tile pair in stage B. All copies load on
+    // the same edge, so the whole core enters and leaves reset together.
+    // Synthesis must not merge them.
+    reg        reset_loader;
+    reg        reset_bank;
+    reg        reset_sequencer;
+    reg        reset_postproc;
+    wire [3:0] reset_pair;
+
+    always @(posedge clk) begin
+        reset_loader    <= rst_n;
+        reset_bank      <= rst_n;
+        reset_sequencer <= rst_n;
+        reset_postproc  <= rst_n;
+    end
+
+    assign loader_rst_n    = reset_loader;
+    assign bank_rst_n      = reset_bank;
+    assign sequencer_rst_n = reset_sequencer;
+    assign postproc_rst_n  = reset_postproc;
 
     // ------------------------------------------------------------------------
     // Advance copies
@@ -59,22 +95,30 @@ module rme_spine (
     reg [3:0] adv3_pair;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_bank) begin
             adv1_bank    <= 1'b0;
             adv2_bank    <= 1'b0;
-            adv2_pair    <= 4'd0;
             adv3_stage_a <= 1'b0;
             adv3_ereader <= 1'b0;
             adv3_feeder  <= 8'd0;
-            adv3_pair    <= 4'd0;
         end else begin
             adv1_bank    <= adv0;
             adv2_bank    <= adv1_bank;
-            adv2_pair    <= {4{adv1_bank}};
             adv3_stage_a <= adv2_bank;
             adv3_ereader <= adv2_bank;
             adv3_feeder  <= {8{adv2_bank}};
-            adv3_pair    <= adv2_pair;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            if (!reset_pair[k]) begin
+                adv2_pair[k] <= 1'b0;
+                adv3_pair[k] <= 1'b0;
+            end else begin
+                adv2_pair[k] <= adv1_bank;
+                adv3_pair[k] <= adv2_pair[k];
+            end
         end
     end
 
@@ -91,7 +135,7 @@ module rme_spine (
     end
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_bank)
             ctl_a <= 7'd0;
         else if (adv3_stage_a)
             ctl_a <= ctl;
@@ -110,6 +154,7 @@ module rme_spine (
 
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_pair
+            reg       reset_b;
             reg [7:0] op_b;
             reg       mac_b;
             reg       first_b;
@@ -118,12 +163,20 @@ module rme_spine (
             reg       drain_south_b;
 
             always @(posedge clk) begin
+                reset_b <= rst_n;
+            end
+
+            assign reset_pair[p]     = reset_b;
+            assign tile_rst_n[p]     = reset_b;
+            assign tile_rst_n[p + 4] = reset_b;
+
+            always @(posedge clk) begin
                 if (adv3_pair[p])
                     op_b <= op_a;
             end
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_b) begin
                     mac_b         <= 1'b0;
                     first_b       <= 1'b0;
                     load_b        <= 1'b0;
@@ -178,7 +231,7 @@ module rme_spine (
             end
 
             always @(posedge clk) begin
-                if (!rst_n)
+                if (!reset_pair[t % 4])
                     valid_q <= 1'b0;
                 else if (enable)
                     valid_q <= feed_in_valid;
@@ -217,7 +270,7 @@ module rme_spine (
             end
 
             always @(posedge clk) begin
-                if (!rst_n)
+                if (!reset_pair[t % 4])
                     valid_q <= 1'b0;
                 else
                     valid_q <= res_valid[t];
@@ -234,7 +287,7 @@ module rme_spine (
 
     // Tiles drain in turn, so at most one result is valid in a cycle.
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_postproc)
             pp_valid <= 1'b0;
         else
             pp_valid <= |result_valid;
@@ -249,18 +302,23 @@ module rme_spine (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Every reset copy holds the same value, unknown ones included.
+    wire [7:0] reset_copies = {reset_pair, reset_loader, reset_bank, reset_sequencer, reset_postproc};
+
+    a_reset_copies: assert property (@(posedge clk) reset_copies === {8{reset_bank}});
+
     // Every depth-3 copy equals the decision delayed by three edges, so each
     // lane holds on the fourth edge after the decision.
     wire [13:0] depth3_copies = {adv3_pair, adv3_feeder, adv3_ereader, adv3_stage_a};
 
-    a_depth3: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        $past(rst_n, 3) |-> (depth3_copies == {14{$past(adv0, 3)}}));
+    a_depth3: assert property (@(posedge clk) disable iff (reset_bank !== 1'b1)
+        $past(reset_bank, 3) |-> (depth3_copies == {14{$past(adv0, 3)}}));
 
     // The tiles take the hold from the depth-2 copies.
-    a_tile_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        $past(rst_n, 2) |-> (tile_hold == {8{~$past(adv0, 2)}}));
+    a_tile_hold: assert property (@(posedge clk) disable iff (reset_bank !== 1'b1)
+        $past(reset_bank, 2) |-> (tile_hold == {8{~$past(adv0, 2)}}));
 
     // At most one tile drains at a time.
-    a_one_result: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(result_valid));
+    a_one_result: assert property (@(posedge clk) disable iff (reset_bank !== 1'b1) $onehot0(result_valid));
 
 endmodule

@@ -41,7 +41,14 @@ module rme_top (
     // Core reset
     // ------------------------------------------------------------------------
 
-    wire core_rst_n;
+    // The synchronized reset drives only the reset copies in the spine. Every
+    // core register resets from the copy of its own unit.
+    wire       core_rst_n;
+    wire       loader_rst_n;
+    wire       bank_rst_n;
+    wire       sequencer_rst_n;
+    wire       postproc_rst_n;
+    wire [7:0] tile_rst_n;
 
     rme_sync u_rst_sync (
         .clk (clk),
@@ -54,7 +61,6 @@ module rme_top (
     // ------------------------------------------------------------------------
 
     // Loader and sequencer
-    wire         loader_ready;
     wire         hold_request;
     wire [7:0]   search_write;
     wire         exemplar_write;
@@ -132,7 +138,7 @@ module rme_top (
     wire [6:0]   pp_track;
     wire         pp_error;
     wire         pp_ready;
-    wire         pp_tvalid;
+    wire         pp_room;
     wire         rec_fire;
     wire         rec_error;
     wire         busy;
@@ -158,20 +164,15 @@ module rme_top (
     // Loader
     // ------------------------------------------------------------------------
 
-    // The loader's ready register only learns of a core reset on the edge
-    // that already resets the loader. The synchronized reset therefore also
-    // gates the port, so that no beat is taken on that edge.
-    assign s_feat_tready = loader_ready & core_rst_n;
-
     rme_loader u_loader (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (loader_rst_n),
         .scan_en          (scan_en),
         .s_valid          (s_feat_tvalid),
         .s_data           (s_feat_tdata),
         .s_user           (s_feat_tuser),
         .s_last           (s_feat_tlast),
-        .s_ready          (loader_ready),
+        .s_ready          (s_feat_tready),
         .search_read0     (search_read0),
         .exemplar_read0   (exemplar_read0),
         .search_release   (search_release),
@@ -200,11 +201,12 @@ module rme_top (
 
     rme_sequencer u_sequencer (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (sequencer_rst_n),
         .scan_en          (scan_en),
         .pause            (pause),
         .hold_request     (hold_request),
         .pp_ready         (pp_ready),
+        .pp_room          (pp_room),
         .map_tail         (map_tail),
         .map_head         (map_head),
         .map_ebase        (map_ebase),
@@ -243,12 +245,37 @@ module rme_top (
     );
 
     // ------------------------------------------------------------------------
+    // Bank write data
+    // ------------------------------------------------------------------------
+
+    // The loader's head word is registered beside the bank block on the
+    // grant edge, the edge on which the port registers take the write. The
+    // SRAMs still sample word, address and enables one cycle later, and the
+    // wire from the loader ends at this register instead of the SRAM pins.
+    wire         write_grant;
+    wire         write_clk;
+    reg  [255:0] write_word;
+
+    assign write_grant = exemplar_write | (|search_write);
+
+    rme_clock_gate u_cg_write (
+        .clk         (clk),
+        .enable      (write_grant),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        write_word <= write_data;
+    end
+
+    // ------------------------------------------------------------------------
     // Exemplar bank
     // ------------------------------------------------------------------------
 
     rme_ereader u_ereader (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (bank_rst_n),
         .scan_en  (scan_en),
         .adv3     (adv3_ereader),
         .read1    (exemplar_read1),
@@ -270,7 +297,7 @@ module rme_top (
         .ce_in   (ebank_ce),
         .we_in   (ebank_we),
         .addr_in (ebank_addr),
-        .wd_in   (write_data),
+        .wd_in   (write_word),
         .rd_out  (ebank_rd)
     );
 
@@ -280,7 +307,7 @@ module rme_top (
 
     rme_feeder u_feeder0 (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (bank_rst_n),
         .scan_en  (scan_en),
         .adv3     (adv3_feeder[0]),
         .read1    (search_read1),
@@ -301,13 +328,13 @@ module rme_top (
         .ce_in   (sbank_ce[0]),
         .we_in   (sbank_we[0]),
         .addr_in (sbank_addr[7:0]),
-        .wd_in   (write_data),
+        .wd_in   (write_word),
         .rd_out  (sbank_rd[255:0])
     );
 
     rme_feeder u_feeder1 (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (bank_rst_n),
         .scan_en  (scan_en),
         .adv3     (adv3_feeder[1]),
         .read1    (search_read1),
@@ -328,13 +355,13 @@ module rme_top (
         .ce_in   (sbank_ce[1]),
         .we_in   (sbank_we[1]),
         .addr_in (sbank_addr[15:8]),
-        .wd_in   (write_data),
+        .wd_in   (write_word),
         .rd_out  (sbank_rd[511:256])
     );
 
     rme_feeder u_feeder2 (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (bank_rst_n),
         .scan_en  (scan_en),
         .adv3     (adv3_feeder[2]),
         .read1    (search_read1),
@@ -355,13 +382,13 @@ module rme_top (
         .ce_in   (sbank_ce[2]),
         .we_in   (sbank_we[2]),
         .addr_in (sbank_addr[23:16]),
-        .wd_in   (write_data),
+        .wd_in   (write_word),
         .rd_out  (sbank_rd[767:512])
     );
 
     rme_feeder u_feeder3 (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (bank_rst_n),
         .scan_en  (scan_en),
         .adv3     (adv3_feeder[3]),
         .read1    (search_read1),
@@ -382,13 +409,13 @@ module rme_top (
         .ce_in   (sbank_ce[3]),
         .we_in   (sbank_we[3]),
         .addr_in (sbank_addr[31:24]),
-        .wd_in   (write_data),
+        .wd_in   (write_word),
         .rd_out  (sbank_rd[1023:768])
     );
 
     rme_feeder u_feeder4 (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (bank_rst_n),
         .scan_en  (scan_en),
         .adv3     (adv3_feeder[4]),
         .read1    (search_read1),
@@ -409,13 +436,13 @@ module rme_top (
         .ce_in   (sbank_ce[4]),
         .we_in   (sbank_we[4]),
         .addr_in (sbank_addr[39:32]),
-        .wd_in   (write_data),
+        .wd_in   (write_word),
         .rd_out  (sbank_rd[1279:1024])
     );
 
     rme_feeder u_feeder5 (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (bank_rst_n),
         .scan_en  (scan_en),
         .adv3     (adv3_feeder[5]),
         .read1    (search_read1),
@@ -436,13 +463,13 @@ module rme_top (
         .ce_in   (sbank_ce[5]),
         .we_in   (sbank_we[5]),
         .addr_in (sbank_addr[47:40]),
-        .wd_in   (write_data),
+        .wd_in   (write_word),
         .rd_out  (sbank_rd[1535:1280])
     );
 
     rme_feeder u_feeder6 (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (bank_rst_n),
         .scan_en  (scan_en),
         .adv3     (adv3_feeder[6]),
         .read1    (search_read1),
@@ -463,13 +490,13 @@ module rme_top (
         .ce_in   (sbank_ce[6]),
         .we_in   (sbank_we[6]),
         .addr_in (sbank_addr[55:48]),
-        .wd_in   (write_data),
+        .wd_in   (write_word),
         .rd_out  (sbank_rd[1791:1536])
     );
 
     rme_feeder u_feeder7 (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (bank_rst_n),
         .scan_en  (scan_en),
         .adv3     (adv3_feeder[7]),
         .read1    (search_read1),
@@ -490,7 +517,7 @@ module rme_top (
         .ce_in   (sbank_ce[7]),
         .we_in   (sbank_we[7]),
         .addr_in (sbank_addr[63:56]),
-        .wd_in   (write_data),
+        .wd_in   (write_word),
         .rd_out  (sbank_rd[2047:1792])
     );
 
@@ -500,7 +527,7 @@ module rme_top (
 
     rme_rotate u_rotate (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (bank_rst_n),
         .scan_en    (scan_en),
         .valid1     (feed_valid1),
         .half1      (feed_half1),
@@ -519,6 +546,11 @@ module rme_top (
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
+        .loader_rst_n    (loader_rst_n),
+        .bank_rst_n      (bank_rst_n),
+        .sequencer_rst_n (sequencer_rst_n),
+        .postproc_rst_n  (postproc_rst_n),
+        .tile_rst_n      (tile_rst_n),
         .adv0            (adv0),
         .adv3_ereader    (adv3_ereader),
         .adv3_feeder     (adv3_feeder),
@@ -552,7 +584,7 @@ module rme_top (
 
     rme_tile u_tile0 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (tile_rst_n[0]),
         .scan_en    (scan_en),
         .scan_in    ({tile_scan_out[0], scan_in[0]}),
         .scan_out   (tile_scan_out[1:0]),
@@ -573,7 +605,7 @@ module rme_top (
 
     rme_tile u_tile1 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (tile_rst_n[1]),
         .scan_en    (scan_en),
         .scan_in    ({tile_scan_out[2], scan_in[1]}),
         .scan_out   (tile_scan_out[3:2]),
@@ -594,7 +626,7 @@ module rme_top (
 
     rme_tile u_tile2 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (tile_rst_n[2]),
         .scan_en    (scan_en),
         .scan_in    ({tile_scan_out[4], scan_in[2]}),
         .scan_out   (tile_scan_out[5:4]),
@@ -615,7 +647,7 @@ module rme_top (
 
     rme_tile u_tile3 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (tile_rst_n[3]),
         .scan_en    (scan_en),
         .scan_in    ({tile_scan_out[6], scan_in[3]}),
         .scan_out   (tile_scan_out[7:6]),
@@ -636,7 +668,7 @@ module rme_top (
 
     rme_tile u_tile4 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (tile_rst_n[4]),
         .scan_en    (scan_en),
         .scan_in    ({tile_scan_out[8], scan_in[4]}),
         .scan_out   (tile_scan_out[9:8]),
@@ -657,7 +689,7 @@ module rme_top (
 
     rme_tile u_tile5 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (tile_rst_n[5]),
         .scan_en    (scan_en),
         .scan_in    ({tile_scan_out[10], scan_in[5]}),
         .scan_out   (tile_scan_out[11:10]),
@@ -678,7 +710,7 @@ module rme_top (
 
     rme_tile u_tile6 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (tile_rst_n[6]),
         .scan_en    (scan_en),
         .scan_in    ({tile_scan_out[12], scan_in[6]}),
         .scan_out   (tile_scan_out[13:12]),
@@ -699,7 +731,7 @@ module rme_top (
 
     rme_tile u_tile7 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (tile_rst_n[7]),
         .scan_en    (scan_en),
         .scan_in    ({tile_scan_out[14], scan_in[7]}),
         .scan_out   (tile_scan_out[15:14]),
@@ -722,12 +754,9 @@ module rme_top (
     // Post-processor
     // ------------------------------------------------------------------------
 
-    // No record is offered while the core is in reset.
-    assign m_res_tvalid = pp_tvalid & core_rst_n;
-
     rme_postproc u_postproc (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (postproc_rst_n),
         .scan_en       (scan_en),
         .in_valid      (pp_valid),
         .in_data       (pp_data),
@@ -739,8 +768,9 @@ module rme_top (
         .cfg_influence (cfg_influence),
         .cfg_penalty   (cfg_penalty),
         .ready         (pp_ready),
-        .m_res_tvalid  (pp_tvalid),
-        .m_res_tready  (m_res_tready & core_rst_n),
+        .room          (pp_room),
+        .m_res_tvalid  (m_res_tvalid),
+        .m_res_tready  (m_res_tready),
         .m_res_tdata   (m_res_tdata),
         .rec_fire      (rec_fire),
         .rec_error     (rec_error)
@@ -752,7 +782,7 @@ module rme_top (
 
     rme_regfile u_regfile (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (postproc_rst_n),
         .scan_en           (scan_en),
         .bus_req           (bus_req),
         .bus_write         (bus_write),
@@ -809,11 +839,15 @@ module rme_top (
     // Assertions
     // ------------------------------------------------------------------------
 
-    // Neither stream moves while the core is in reset.
+    // A unit is in reset from the edge at which its reset copy, sampled low,
+    // resets its registers. No beat is taken on an edge that resets the
+    // loader, since the beat would be lost.
     a_feat_reset: assert property (@(posedge clk)
-        (core_rst_n === 1'b0) |-> !(s_feat_tvalid && s_feat_tready));
+        (loader_rst_n === 1'b0) |-> !(s_feat_tvalid && s_feat_tready));
 
+    // No record is offered while the record FIFO holds its reset state. A
+    // record taken on the edge that resets the FIFO has already left it.
     a_res_reset: assert property (@(posedge clk)
-        (core_rst_n === 1'b0) |-> !m_res_tvalid);
+        ($past(postproc_rst_n) === 1'b0) |-> !m_res_tvalid);
 
 endmodule
