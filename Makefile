@@ -53,7 +53,7 @@ FORCE:
 # $(1): rme_tile or rme_top
 define level_rules
 
-$(BUILD)/$(1)/synth.sum: STAMP_SETTINGS = keep=$$(KEEP_$(1)) effort=$$(SYNTH_EFFORT)
+$(BUILD)/$(1)/synth.sum: private STAMP_SETTINGS = keep=$$(KEEP_$(1)) effort=$$(SYNTH_EFFORT)
 $(BUILD)/$(1)/synth.sum: $$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl $$(SYNTH_LIBS_$(1)) FORCE
 	$$(stamp)
 
@@ -154,3 +154,137 @@ check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/4_place.odb)
 	done
 
 .PHONY: synth-tile floorplan-tile place-tile clock-tile views-tile synth-top floorplan-top place-top clock-top check-floorplan
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+# `make ci` runs every step below in turn, goes on past a failed one and ends
+# with the line "N passed, M failed". Each step has its own target (ci-STEP)
+# and log under $(CI_DIR)/logs. MUTANTS=1 adds the mutant check to the
+# function steps.
+
+CI_DIR       := $(BUILD)/ci
+CI_FAULTS    := $(CI_DIR)/faults
+MUTANTS      ?= 0
+EQUIV_BUDGET ?= 1200
+
+comma     := ,
+CI_CHECKS := lock,design,bench$(if $(filter 1 yes on true,$(MUTANTS)),$(comma)mutants)
+CI_STEPS  := function-tile function-top flow-tile flow-faults equiv-tile early-tile early-top \
+             floorplan-tile floorplan-top
+
+ci:
+	@mkdir -p $(CI_DIR)/logs
+	@rm -f $(CI_DIR)/summary.txt
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    log=$(CI_DIR)/logs/$$step.log; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step > $$log 2>&1; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-4s  %-15s %5d s  %s\n' $$verdict $$step $$(($$(date +%s) - start)) $$log; \
+	    if [ $$verdict = FAIL ]; then tail -n 30 $$log | sed 's/^/      /'; fi; \
+	done; \
+	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Sign-off by function: lock, design and bench of each level
+# ------------------------------------------------------------------------------
+ci-function-tile:
+	signoff run signoff/rme_tile.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/tile
+
+ci-function-top:
+	signoff run signoff/rme_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/top
+
+# ------------------------------------------------------------------------------
+# Tile flow through global placement
+# ------------------------------------------------------------------------------
+# The stages stop on their own checks: constraints read with a warning,
+# unclocked registers or unconstrained endpoints, a macro out of place, and a
+# supply pin off VDD or VSS.
+ci-flow-tile: $(BUILD)/rme_tile/3_global.odb
+	@grep -h "^scan:" $(BUILD)/rme_tile/logs/2_floorplan.log $(BUILD)/rme_tile/logs/3_global.log
+	@cat $(BUILD)/rme_tile/reports/3_global.summary
+
+# ------------------------------------------------------------------------------
+# Deliberate faults
+# ------------------------------------------------------------------------------
+# Each fault must stop its check with the check's own message.
+# $(call expect_fault,NAME,SETTINGS,MESSAGE)
+define expect_fault
+	@mkdir -p $(CI_FAULTS)
+	@if $(2) $(call layout,flow/faults.tcl,$(CI_FAULTS)/$(1).log); then \
+	    echo "fault $(1): not caught"; exit 1; \
+	fi; \
+	if grep -q '$(3)' $(CI_FAULTS)/$(1).log; then \
+	    echo "fault $(1): caught"; grep -h -m1 '$(3)' $(CI_FAULTS)/$(1).log; \
+	else \
+	    echo "fault $(1): stopped, but not by its check"; tail -n 5 $(CI_FAULTS)/$(1).log; exit 1; \
+	fi
+endef
+
+ci-flow-faults: $(BUILD)/rme_tile/synth/synth.v $(BUILD)/rme_tile/3_global.odb $(BUILD)/rme_top/2_floorplan.odb
+	$(call expect_fault,missing_pin,BLOCK=rme_tile BUILD_DIR=$(CI_FAULTS)/rme_tile \
+	    NETLIST=$(BUILD)/rme_tile/synth/synth.v FAULT=constraints \
+	    FAULT_SDC=tests/cases/rme_tile_missing_pin.sdc,constraints: .* gave [0-9]* warnings)
+	$(call expect_fault,unclocked,BLOCK=rme_tile BUILD_DIR=$(CI_FAULTS)/rme_tile \
+	    NETLIST=$(BUILD)/rme_tile/synth/synth.v FAULT=constraints \
+	    FAULT_SDC=tests/cases/rme_tile_unclocked.sdc,constraints: check_setup found)
+	$(call expect_fault,supply,BLOCK=rme_tile BUILD_DIR=$(BUILD)/rme_tile FAULT=supply \
+	    FAULT_STAGE=3_global,supplies: [0-9]* supply pins)
+	$(call expect_fault,macro_overlap,BLOCK=rme_top BUILD_DIR=$(BUILD)/rme_top BUILD_ROOT=$(BUILD) \
+	    FAULT=macro_overlap FAULT_STAGE=2_floorplan FAULT_MOVE=u_sbank1.u_ram \
+	    FAULT_ONTO=u_sbank0.u_ram,macros: [0-9]* faults)
+	$(call expect_fault,macro_off_track,BLOCK=rme_top BUILD_DIR=$(BUILD)/rme_top BUILD_ROOT=$(BUILD) \
+	    FAULT=macro_off_track FAULT_STAGE=2_floorplan FAULT_MOVE=u_tile5,macros: [0-9]* faults)
+	@$(call prove_equivalence,rme_tile,$(BUILD)/rme_tile/3_global.v,$(CI_FAULTS)/equiv_tile,--break) \
+	    > $(CI_FAULTS)/equiv.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT" $(CI_FAULTS)/equiv.log; then \
+	    echo "fault equiv: caught"; grep -h "Verdict" $(CI_FAULTS)/equiv.log; \
+	else \
+	    echo "fault equiv: exit $$status, 1 and NOT-EQUIVALENT expected"; tail -n 5 $(CI_FAULTS)/equiv.log; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed tile with its RTL
+# ------------------------------------------------------------------------------
+# $(call prove_equivalence,LEVEL,NETLIST,FOLDER,OPTIONS)
+prove_equivalence = python3 tools/equiv/prove.py --top $(1) --netlist $(2) --work $(3) \
+                    --threads $(THREADS) --budget $(EQUIV_BUDGET) $(4) $(RTL_$(1))
+
+ci-equiv-tile: $(BUILD)/rme_tile/3_global.odb
+	$(call prove_equivalence,rme_tile,$(BUILD)/rme_tile/3_global.v,$(CI_DIR)/equiv_tile)
+
+# ------------------------------------------------------------------------------
+# Early sign-off of the constraints
+# ------------------------------------------------------------------------------
+# Only SIGNOFF PARTIAL passes. The top is judged on its synthesized netlist,
+# which needs the tile's views.
+# $(call early_signoff,LEVEL,INPUT,OUT)
+define early_signoff
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(1).toml -j $(THREADS) --early $(2) --out $(3) > $(3).txt 2>&1; \
+	status=$$?; cat $(3).txt; \
+	test $$status -eq 0 && tail -n 1 $(3).txt | grep -q '^SIGNOFF PARTIAL'
+endef
+
+ci-early-tile: $(BUILD)/rme_tile/3_global.odb
+	$(call early_signoff,rme_tile,$(BUILD)/rme_tile/3_global.def,$(CI_DIR)/tile_early)
+
+ci-early-top: $(BUILD)/rme_top/synth/synth.v
+	$(call early_signoff,rme_top,$(BUILD)/rme_top/synth/synth.v,$(CI_DIR)/top_early)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan rules on the placed levels
+# ------------------------------------------------------------------------------
+ci-floorplan-tile:
+	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=rme_tile
+
+ci-floorplan-top:
+	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=rme_top
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))

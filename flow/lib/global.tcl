@@ -12,6 +12,7 @@ open_block slow $flow_build/2_floorplan.odb
 # chains are stitched through them before placement proper sees their nets.
 global_placement -skip_io -density $place_density
 source flow/$flow_block/scan.tcl
+check_block_constraints
 
 # ------------------------------------------------------------------------------
 # Timing-driven placement

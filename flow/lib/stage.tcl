@@ -33,9 +33,35 @@ proc open_block {corners {database ""}} {
     set_kit_dont_use
 }
 
+# A warning while the constraints are read (an object that matches nothing, a
+# command that does nothing) stops the stage, since the timer would otherwise
+# go on without that constraint.
 proc read_block_sdc {} {
     global block_sdc
-    read_sdc $block_sdc
+    tee -variable messages [list read_sdc $block_sdc]
+    set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages]
+    if {[llength $warnings]} {
+        error "constraints: $block_sdc gave [llength $warnings] warnings, first: [lindex $warnings 0]"
+    }
+
+    # Scan inputs are open from the flop swap until the chains are stitched
+    # in global placement, which checks the constraints once they are. Behind
+    # the clock tree the router's check_setup counts input ports that drive
+    # nothing (apb_pprot) as unconstrained endpoints, since their delays then
+    # count from a register's clock pin. Sign-off's timer does not, so the
+    # check ends at the tree.
+    set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    if {[open_scan_inputs] == 0 && !$tree_built} {
+        check_block_constraints
+    }
+}
+
+# Unclocked registers and endpoints that nothing constrains stop the stage.
+proc check_block_constraints {} {
+    global block_sdc
+    if {![check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
+        error "constraints: check_setup found unclocked registers or unconstrained endpoints under $block_sdc"
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -45,9 +71,101 @@ proc read_block_sdc {} {
 # sign-off, pictures and the equivalence checker.
 proc save_stage {name} {
     global flow_build
+    check_supplies
+    check_macros
     write_db      $flow_build/$name.odb
     write_def     $flow_build/$name.def
     write_verilog $flow_build/$name.v
+}
+
+# ------------------------------------------------------------------------------
+# Stage checks
+# ------------------------------------------------------------------------------
+# Every supply pin of every cell and block is on its net: power on VDD, ground
+# on VSS.
+proc check_supplies {} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $want} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "supplies: [llength $faults] supply pins off VDD and VSS: [lrange $faults 0 4]"
+    }
+}
+
+# Macros and hardened blocks are fixed, inside the core, clear of placement
+# blockages and of one another, with their signal pins on the routing tracks.
+# Standard cells are checked by check_placement once they are legalized.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+    set placed {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name outside the core"
+        }
+        foreach blockage $blockages {
+            if {[boxes_overlap $box $blockage]} { lappend faults "$name on a placement blockage" }
+        }
+        foreach {other other_box} $placed {
+            if {[boxes_overlap $box $other_box]} { lappend faults "$name overlaps $other" }
+        }
+        set off_track [pins_off_track $inst]
+        if {$off_track} {
+            lappend faults "$name has $off_track pins off the tracks"
+        }
+        lappend placed $name $box
+    }
+    if {[llength $faults]} {
+        error "macros: [llength $faults] faults: [lrange $faults 0 4]"
+    }
+}
+
+# Signal pins of an instance whose centre misses every track of its layer
+# across the layer's direction.
+proc pins_off_track {inst} {
+    global track_positions
+    set block [ord::get_db_block]
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} continue
+        set box [$iterm getBBox]
+        set key [$layer getName]
+        if {[$layer getDirection] eq "VERTICAL"} {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {![info exists track_positions($key)]} { set track_positions($key) [$grid getGridX] }
+        } else {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {![info exists track_positions($key)]} { set track_positions($key) [$grid getGridY] }
+        }
+        if {[lsearch -exact -integer -sorted $track_positions($key) $centre] < 0} { incr count }
+    }
+    return $count
+}
+
+proc boxes_overlap {a b} {
+    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
 }
 
 # ------------------------------------------------------------------------------
