@@ -48,9 +48,12 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=gaps +seed=3",
       "+test=errors",
       "+test=resets",
       "+test=config",
+      "+test=extremes",
       "+test=regs"
     ],
     "instance": "dut.u_tile0"

@@ -320,8 +320,8 @@ def build(case, report):
         beat_lines.append(model.format_beat(beat))
 
     files = {f"{case.name}.beats": beat_lines, f"{case.name}.records": lines}
-    if case.writes:
-        files[f"{case.name}.regs"] = [f"{address:03x} {data:08x}" for address, data in case.writes]
+    writes = [f"{address:03x} {data:08x}" for address, data in case.writes]
+    files[f"{case.name}.regs"] = writes or ["// no register writes: the reset values apply"]
     return files, len(beats)
 
 

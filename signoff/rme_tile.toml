@@ -27,3 +27,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# Tile ports: driven from the top's stage-B registers over a short distance,
+# and loaded by the top's result stage; a third of the period each way.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4

@@ -40,3 +40,46 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# Test ports in the functional mode: four tenths of their clock's period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+
+# Shift mode keeps the functional port budgets.
+[[timing.port]]
+name      = "s_feat_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name      = "m_res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Every port: driven by a BUFx4 and loading about 50 um of wire and one input.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
