@@ -13,14 +13,17 @@ carries each fix (R1 to R10).
 The RTL changed the architecture in places: FILL steps and the flush after a drain, a chunk buffer of
 12 chunks with its room and slice-load rules, phantom maps, exemplar reads on MAC steps only, empty
 frames, release at the last read, and a two-entry loader buffer. These changes were reviewed in the same
-way, which gave R11 to R14.
+way, which gave R11 to R14. The later registered reset copies and the drain rule by map position are
+reflected in the fixes and covers of R7, R11 and R12.
 
 2. Findings
 ===========
 
 The findings, their fixes and the tests or runs that cover them are listed in the following table. A
-cover marked planned had not been run when the table was last revised. The case generator and the model's self-check were run
-(``python3 model/gen_cases.py`` and ``python3 model/rme_model.py check``), and both pass.
+cover marked planned had not been run when the table was last revised, and a cover marked run passes.
+The case generator and the model's self-check were run (``python3 model/gen_cases.py`` and
+``python3 model/rme_model.py check``), and both pass. The nine testbench runs that the top's design
+description lists were run in the simulator on the RTL as built, and all nine pass.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +42,9 @@ cover marked planned had not been run when the table was last revised. The case 
      - The SRAM controls come from a depth-2 copy. The port takes the exemplar write at D + 3, reads
        the held address again at D + 4, and the operand register loads the right word at D + 5.
      - RTL assertion that the operand register loads only the word read for its step (in the RTL).
-       ``+test=gaps`` with one-cycle stalls and pauses at every cycle position and exemplar writes
-       during compute (planned). Gate-level runs with the kit's SRAM model (planned).
+       The three ``+test=gaps`` runs, with random input gaps, backpressure and pauses and with exemplar
+       writes during compute (run). Stalls and pauses placed at every cycle position (planned).
+       Gate-level runs with the kit's SRAM model (planned).
    * - R2
      - s- = 0, s0 = 10, s+ = 8 has its vertex at +1.33 quarter cells, but n = s- - s+ gave q = -1. A
        model written from the same text would agree with the RTL.
@@ -48,7 +52,7 @@ cover marked planned had not been run when the table was last revised. The case 
      - n = s+ - s-, with \|q\| from comparing 8\|n\| with d and 3d.
      - Fixed case refine in tests/cases, with hand-computed offsets at each threshold for both signs
        on both axes, checked against the model by the generator (run). Replayed by
-       ``+test=extremes`` (planned).
+       ``+test=extremes`` (run).
    * - R3
      - With p = 0.9745, S0 = -10,000 scaled to -9,745 and beat S1 = -9,800. The window likewise lifted
        a negative edge value above a negative centre.
@@ -56,7 +60,7 @@ cover marked planned had not been run when the table was last revised. The case 
      - The loss is subtracted as a share of the magnitude, s = R - rhu(\|R\| g / 2^16) and
        P = S - rhu(\|S\| (2^16 - p) / 2^16), so it always lowers the score.
      - Fixed case negative in tests/cases and the generator's score and penalty cases for both signs
-       (run). Replayed by ``+test=extremes`` (planned).
+       (run). Replayed by ``+test=extremes`` (run).
    * - R4
      - One record per target gave one interval for six maps, and the first map timed from its first
        beat took about 6,284 cycles.
@@ -64,15 +68,15 @@ cover marked planned had not been run when the table was last revised. The case 
      - The period runs between the last steps of consecutive maps, from the MAP_PERIOD register, as
        the longest of six after the first map.
      - ``+test=workload`` and its ``FIGURE map_period`` line, with the record-interval check at the
-       port as a testbench assertion (planned).
+       port as a testbench assertion (run).
    * - R5
      - Scale 0 without TLAST made the loader skip to the next TLAST and lose scale 1, and every later map
        mismatched. Restarting on the next exemplar deadlocked on ring slots.
      - high
      - Maps are framed by beat count, TLAST is only checked, a flagged map is consumed and handed on as
        complete, and a kind-3 map always opens a new target.
-     - ``+test=errors`` with each error followed by good targets (planned). The model's stream rules
-       are checked by its self-check (run).
+     - ``+test=errors`` with each error followed by good targets (run). The model's stream rules are
+       checked by its self-check (run).
    * - R6
      - After an odd number of accesses a core reset alone made the toggle handshake replay the last
        access, an APB reset alone repeated the last write, and a 4-cycle core reset could pass unseen by
@@ -81,13 +85,14 @@ cover marked planned had not been run when the table was last revised. The case 
      - Four-phase level handshake with the reset state as idle, requests ignored while APB is in
        reset, and the core's reset status stretched and synchronized into the bridge.
      - ``+test=resets`` with each reset alone in mid-traffic and during an access, a 4-cycle core
-       reset, and an access in the first cycle after each reset (planned).
+       reset, and an access in the first cycle after each reset (run).
    * - R7
      - A pause or backpressure during a third drain let the next target latch a new penalty before the
        old target's scale choice ran.
      - medium
      - The post-processor copies the configuration when a target's first drain starts.
-     - ``+test=config`` with writes during the third drain under pause and backpressure (planned).
+     - ``+test=config`` with writes during the third drain under pause and backpressure (run). It
+       passes since only the drain of a target's third map waits for room in the record FIFO.
    * - R8
      - At 16 lanes the first pass's sums had to leave in half rows before the second pass, and the
        drain time was not counted.
@@ -107,26 +112,31 @@ cover marked planned had not been run when the table was last revised. The case 
      - medium
      - One spine stage on the feed and result paths, and a line for the spine's repeaters in the
        unit table.
-     - Cell count per unit at the first synthesis and after placement, recorded in runs/ (planned).
+     - Cell count per unit at the first synthesis and after placement, in the run record "Lane count
+       and first cell counts".
    * - R11
      - ``s_feat_tready`` was taken from the loader's entry flags (not both pending), which reset to 0,
        so it was high during a core reset. Beats offered during the reset or in the first two edges
        after ``rst_n`` rises were lost, and every later map was framed wrongly.
      - high
-     - Fixed in the RTL. ``s_feat_tready`` comes from a register of its own with reset value 0.
-     - ``+test=resets`` with beats offered during a core reset and in the first cycles after it
-       (planned). RTL assertion that no beat is transferred while the core is in reset.
+     - Fixed in the RTL. ``s_feat_tready`` is the loader's free-entry register ANDed with the
+       loader's registered reset copy, so it is low from one edge before the loader resets until the
+       loader has left reset.
+     - ``+test=resets`` with beats offered during a core reset and in the first cycles after it, which
+       checks that no beat and no record is transferred while the core is in reset (run). RTL
+       assertions ``a_feat_reset`` and ``a_res_reset`` (in the RTL).
    * - R12
      - The last DRAIN step of a map fell at frame step 7 and the next map lacked word 0 of row 15. The
        FILL steps that carry the last drained values out of the array then held at the next frame
        start, so the values waited for the next map's input, about 309 cycles in the continuous
        workload and without bound if the input stalls.
      - medium
-     - Fixed in the RTL. For 8 steps after any DRAIN step, a FILL step whose word is missing advances
-       with an empty frame.
-     - RTL assertion that the 256th value reaches the post-processor within about 16 advancing steps
-       of the last DRAIN step. ``+test=gaps`` with the input stopped after row 10 of the next scale-0
-       map (planned).
+     - Fixed in the RTL. In the flush, the 8 advancing steps after a map's last DRAIN step, a FILL
+       step whose word is missing advances with an empty frame.
+     - RTL assertion ``a_drain_tail``, which checks the bound of Winkle-RME specification, section
+       5.7, on the time from the last DRAIN step to the 256th value (in the RTL). The three
+       ``+test=gaps`` runs, whose input stops include some of 50 to 600 cycles (run). The input
+       stopped after row 10 of the next scale-0 map (planned).
    * - R13
      - The specification and the interface still stated superseded rules: 8 chunks a row, an exemplar
        hold on every beat, ``s_feat_tready`` low while a slot is busy, an exemplar read on every step,
@@ -139,9 +149,10 @@ cover marked planned had not been run when the table was last revised. The case 
        sequencer's, register file's and bridge's 1,346 cells over plan were not explained, and the
        trial synthesis has no placement repeaters.
      - low
-     - A per-unit breakdown in runs/, with the multipliers and configuration copies listed, recounted
-       after placement.
-     - Per-unit cell counts of the first synthesis and after placement in runs/ (planned).
+     - A per-unit breakdown, with the multipliers and configuration copies listed, recounted after
+       placement.
+     - Per-unit cell counts of the first synthesis and after placement, with the reasons for each
+       excess, in the run record "Lane count and first cell counts".
 
 The review of the changes found the following sound:
 

@@ -27,10 +27,9 @@ Clocks, resets, test   north                     clock and reset controllers, te
 -------------
 
 Every input of the top goes to a register through at most the logic that decides whether that register
-loads, and every output comes directly from a register, except ``m_res_tvalid``, which passes one AND
-gate with the synchronized core reset. The budgets then leave the time given in Winkle-RME
-specification, section 9.1, for the wire to or from the pin. The ports are listed in the
-following table.
+loads, and every output comes directly from a register, except ``s_feat_tready``, which is the AND of
+two registers (section 3.3). The budgets then leave the time given in Winkle-RME specification, section
+9.1, for the wire to or from the pin. The ports are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +57,9 @@ following table.
      - 1
      - async
      - Core reset from the reset controller, active low. Its only load is the core reset synchronizer, an
-       ``rme_sync`` whose output resets the core domain synchronously. It must stay low for at least three
-       rising edges of a running ``clk``.
+       ``rme_sync`` whose output feeds the registered reset copies of the core's units (Winkle-RME
+       specification, section 9.3). It must stay low for at least three rising edges of a running
+       ``clk``.
    * - ``preset_n``
      - in
      - 1
@@ -95,14 +95,14 @@ following table.
      - out
      - 1
      - ``clk``
-     - Register of its own in the loader, reset to 0. It is low while both entries of the loader's
-       buffer are pending and while the core is in reset (section 3.3).
+     - The loader's free-entry register, in its input stage beside the pins, ANDed with the loader's
+       reset copy (section 3.3).
    * - ``m_res_tvalid``, ``m_res_tdata``
      - out
      - 1, 64
      - ``clk``
      - Head register of the record FIFO at the east end of the spine, beside the pins.
-       ``m_res_tvalid`` is that register's valid bit ANDed with the synchronized core reset.
+       ``m_res_tvalid`` is that register's valid bit, which resets to 0.
    * - ``m_res_tready``
      - in
      - 1
@@ -142,7 +142,8 @@ input registers, and its outputs come from registers. The ports are listed in th
 Port               Dir  Width  Driver and load
 =================  ===  =====  ===================================================================
 ``clk``            in   1      top clock tree, to the tile's own tree
-``rst_n``          in   1      the top's synchronized core reset, used synchronously
+``rst_n``          in   1      the reset copy of the tile's facing pair in spine stage B, used
+                               synchronously
 ``scan_en``        in   1      the top's scan enable tree
 ``scan_in``        in   2      bit 0 from ``scan_in[k]`` of the top, bit 1 from ``scan_out[0]``
 ``scan_out``       out  2      bit 0 back into ``scan_in[1]``, bit 1 to ``scan_out[k]`` of the top
@@ -230,10 +231,11 @@ framed and flagged by these rules.
 3.3 Ready
 ---------
 
-``s_feat_tready`` comes from a register of its own that resets to 0. It is low while both entries of the
-loader's two-entry buffer are pending, which means that they hold beats not yet written, and while the
-core is in reset (section 6.2). An entry is freed when the write of its beat is granted, so the loader
-takes up to two beats ahead of the one it writes.
+``s_feat_tready`` is the loader's free-entry register ANDed with the loader's reset copy. The free-entry
+register resets to 1 and is 0 while both entries of the loader's two-entry buffer are pending, which
+means that they hold beats not yet written. ``s_feat_tready`` is therefore low while both entries are
+pending and while the loader is in reset (section 6.2). An entry is freed when the write of its beat is
+granted, so the loader takes up to two beats ahead of the one it writes.
 
 A beat waits in its entry while the slot of its row is not yet free (Winkle-RME specification, section
 3.2), while a feeder reads the same search SRAM in that cycle, since the feeder's read wins, and for one
@@ -252,14 +254,14 @@ array for at most 144 steps.
 
 A record is transferred at a rising edge of ``clk`` where ``m_res_tvalid`` and ``m_res_tready`` are both
 high. ``m_res_tvalid`` stays high and ``m_res_tdata`` stable until the record is taken. Records leave in
-the order in which their targets complete. The record FIFO holds two records. While it is full, the next
-drain waits, whatever the map's position, and the array holds, so backpressure stops the engine and then
-the feature stream.
+the order in which their targets complete. The record FIFO holds two records. While it is full, the
+maps at positions S0 and S1 of the next target still drain, and the drain of its S2 map waits with the
+array held, so backpressure stops the engine and then the feature stream.
 
 The 256th value of a target's third map reaches the post-processor at some edge E, the edge at which
-MAP_PERIOD is updated. The record enters the FIFO at edge E + 9, so with the FIFO empty
-``m_res_tvalid`` is high from the ninth rising edge of ``clk`` after E. The record's bits are given in the
-following table.
+MAP_PERIOD is updated. The record enters the FIFO at edge E + 12, so with the FIFO empty
+``m_res_tvalid`` is high from the 13th cycle after the one that carries the 256th value. The record's
+bits are given in the following table.
 
 =====  =====================================================================
 Bits   Field
@@ -324,8 +326,8 @@ STATUS.HELD                     1 while PAUSE holds the array
 MAP_PERIOD[15:0]                clk cycles between the last steps of the last two maps, saturating at
                                 0xFFFF, counted from the end of the core reset for the first map
 MAP_PERIOD[31:16]               maps completed, phantom maps included, modulo 2^16
-RECORDS[15:0]                   records that left the result port, modulo 2^16, counted one cycle
-                                after the transfer
+RECORDS[15:0]                   records that left the result port, modulo 2^16, where a record
+                                transferred at edge T is counted at edge T + 2
 RECORDS[31:16]                  flagged records that left the result port, modulo 2^16, counted
                                 with RECORDS[15:0]
 INFLUENCE, PENALTY, WINDOW      copied by the post-processor with the first value of a target's
@@ -393,23 +395,36 @@ Two APB accesses                                  performed one at a time, in AP
 6.2 Core reset alone
 --------------------
 
-While the core is in reset, ``s_feat_tready`` and ``m_res_tvalid`` are low, so no beat and no record is
-transferred. The reset reaches the core registers on the third or fourth rising edge of ``clk`` after
-``rst_n`` falls, and a beat transferred before then is lost with the rest of the core's state. A core
-reset clears every map in progress, the records in the FIFO, and all core registers, including CTRL,
-STATUS, the counters and the configuration registers, to their reset values. ``irq`` falls after the
-reset, since ERROR and IRQ_EN are cleared.
+The core reset passes the synchronizer and one stage of registered copies (Winkle-RME specification,
+section 9.3). The edges that follow from this are given in the following table, where S is the rising
+edge of ``clk`` at which the synchronizer first samples ``rst_n`` low, and R the one at which it first
+samples it high again.
 
-``s_feat_tready`` rises no earlier than the third rising edge of ``clk`` after ``rst_n`` rises. A beat
-offered during the reset or in the cycles before then waits for ``s_feat_tready`` and is taken as the
-first beat of a map.
+=======  ==================================================================================
+Edge     Event
+=======  ==================================================================================
+S + 2    ``s_feat_tready`` falls, so S + 2 is the last edge that can transfer a beat
+S + 3    ``m_res_tvalid`` falls as the record FIFO resets, so S + 3 is the last edge that
+         can transfer a record
+R + 2    ``s_feat_tready`` rises
+R + 3    the first beat after the reset can be transferred
+R + 23   the core's reset status falls
+=======  ==================================================================================
 
-The core's reset status is set during the reset and falls on the 21st rising edge of ``clk`` after the
-synchronized reset ends, so that it spans three ``pclk`` periods, and it is synchronized into the bridge.
-While the bridge sees it set, an APB access, including one already in flight, ends with PSLVERR = 1 and
-has no effect. An access that the core completed just before the reset began may instead end normally,
-and the order is free, since the reset clears the registers either way. An APB access that starts in the
-first ``pclk`` cycle after ``rst_n`` rises ends with PSLVERR = 1 and no effect.
+While the core is in reset, ``s_feat_tready`` and ``m_res_tvalid`` stay low, so no beat and no record is
+transferred. A beat transferred up to edge S + 2 is lost with the rest of the core's state, and a record
+transferred at S + 3 has left the core. A core reset clears every map in progress, the records in the
+FIFO, and all core registers, including CTRL, STATUS, the counters and the configuration registers, to
+their reset values. ``irq`` falls after the reset, since ERROR and IRQ_EN are cleared. A beat offered
+during the reset or in the cycles before R + 3 waits for ``s_feat_tready`` and is taken as the first beat
+of a map.
+
+The core's reset status stays set for 20 cycles after the core registers leave reset, so that it spans
+three ``pclk`` periods, and it is synchronized into the bridge. While the bridge sees it set, an APB
+access, including one already in flight, ends with PSLVERR = 1 and has no effect. An access that the
+core completed just before the reset began may instead end normally, and the order is free, since the
+reset clears the registers either way. An APB access that starts in the first ``pclk`` cycle after
+``rst_n`` rises ends with PSLVERR = 1 and no effect.
 
 6.3 APB reset alone
 -------------------

@@ -33,7 +33,7 @@ Lanes per tile      ``LANES`` = 32, the only value that the RTL builds
 The units and their sizes are listed in the following table. The trial figures come from a synthesis
 of each unit on its own at SS with LVT cells, with the tiles as black boxes and before any placement, so
 they contain no placement repeaters and are estimates. The figures of the flow's first synthesis and of
-placement are recorded per unit in runs/.
+placement are recorded per unit in the run record "Lane count and first cell counts".
 
 =================  =====  ======================================================  ======  ======
 Unit               Level  Function                                                Plan    Trial
@@ -45,8 +45,8 @@ Exemplar reader    top    Reads ``u_ebank`` on each MAC step and selects the    
 Feeders            top    Eight read engines, each with a 256-bit word register    5,200   4,072
                           and its chunk select
 Rotation           top    Chooses the feeder of each tile row, one of seven                2,007
-Spine              top    Advance copies, operand stages A and B, one feed and     2,500   1,852
-                          one result stage
+Spine              top    Reset and advance copies, operand stages A and B, one    2,500   1,852
+                          feed and one result stage
 Post-processor     top    Window, peak, refinement, penalty, scale choice,         5,000   7,391
                           record FIFO
 Sequencer          top    Step counters, feed shadow, advance decision, drain,     1,700   1,559
@@ -117,6 +117,11 @@ cycle before its write. A write is granted when the slot of its row is free and 
 issued for the same port cycle, which the loader judges from its own copy of the sequencer's depth-0
 read bits. An entry is freed at its grant, and the loader's stream position counts the beat at its
 grant.
+
+On the grant edge the write is registered beside the memories. The port registers of the SRAM
+(section 5.2) take the write address and enables, and the write word register ``write_word`` beside the
+bank block takes the beat and drives the data inputs of all nine SRAMs. The SRAM writes the word on the
+next edge, so the wire from the loader's buffer ends at a register and not at the SRAM pins.
 
 Each search map gets an entry in a descriptor queue of four, which holds the map's slot bases, its
 exemplar base, its position in the target, its track and its flag. The entry is retired when the map's
@@ -320,13 +325,13 @@ the frame is then empty, because the missing word belongs to later slices while 
 already in the tile. A MAC step that is not ready is replaced by a FILL step, which moves the feed on
 and changes no accumulator.
 
-After the last MAC step of a map, its drain starts as soon as the post-processor is ready (section 6.3),
+After the last MAC step of a map, its drain starts as soon as the drain rule of section 6.3 allows,
 and the map's position, track and flag are taken for the post-processor at that step. The 256 DRAIN
-steps then follow one another, and the next map's MAC steps start after them. The 8 steps that follow
-any DRAIN step are the flush. During the flush a FILL step advances even when its frame's word is
-missing, with an empty frame, and when there is nothing else to do the sequencer issues the flush's
-FILL steps anyway. The last drained values therefore leave the array without waiting for the next map's
-input.
+steps then follow one another, and the next map's MAC steps start after them. The flush is the 8
+advancing steps that follow the last DRAIN step, since every DRAIN step restarts its count. During the
+flush a FILL step advances even when its frame's word is missing, with an empty frame, and when there is
+nothing else to do the sequencer issues the flush's FILL steps anyway. The last drained values therefore
+leave the array without waiting for the next map's input, within the bound that section 5.7 checks.
 
 5.5 Holds
 ---------
@@ -336,7 +341,7 @@ The sequencer holds the array (``adv`` = 0) for the following causes:
 - the PAUSE bit is set,
 - the loader requests a hold for an exemplar beat while the step due is a MAC step, which costs one held
   step a beat,
-- a drain would start while the post-processor is not ready,
+- a drain would start that the drain rule of section 6.3 does not yet allow,
 - a FILL step is due at frame step 0 outside the flush, and its frame has room but its word is not yet
   written,
 - there is nothing to do.
@@ -369,27 +374,36 @@ T3     accumulator (32 bits), which shifts along the chain on drain, and otherwi
 through lanes 1 to 15 of row 0 and then lanes 0 to 15 of row 1, and shifts in zeros at the tail. A DRAIN
 step shifts at T3, and ``res_data`` and ``res_valid`` load from the chain head at that edge, so
 ``res_valid`` is a one-cycle pulse per value. Lanes and slice registers are clocked through
-``rme_clock_gate``, whose enable comes from ``hold_q`` and the step kind.
+``rme_clock_gate``, whose enable comes from ``hold_q`` and the step kind. Each row has one gate for each
+lane stage (operand, product and accumulator), shared by its 16 lanes, so every gated net stays within
+the row's band.
 
 5.7 Assertions
 --------------
 
 The RTL carries the following assertions:
 
-- in the spine, the depth-3 copies equal ``adv`` delayed by three edges, the tiles take the hold from the
-  depth-2 copies, and at most one tile drains in a cycle,
+- in the spine, every reset copy holds the same value, unknown values included (``a_reset_copies``), the
+  depth-3 copies equal ``adv`` delayed by three edges, the tiles take the hold from the depth-2 copies,
+  and at most one tile drains in a cycle,
 - in the exemplar reader, the operand register only ever loads the word read for its own step,
 - in the exemplar reader and the feeders, a read is followed by an advancing edge, and a port never
   takes a read and a write in one cycle,
 - in the sequencer, a slice load is issued only when the shadow allows it, a word is sent only with
-  room, the feed is never behind the computation nor more than two maps ahead, and the 256th value of a
-  map reaches the post-processor within about 16 advancing steps of its last DRAIN step,
-- at the feature port, no beat is transferred while the core is in reset,
-- in the loader, a beat never lands on an occupied entry, and ``u_ebank`` never holds more than 10 rows,
+  room, a third map starts its drain only with room in the record FIFO, and the feed is never behind the
+  computation nor more than two maps ahead,
+- in the sequencer (simulation only), the 256th value of a map reaches the post-processor within 16
+  counted cycles after the decision of the map's last DRAIN step (``a_drain_tail``), where a cycle is
+  not counted only if the array holds in it while PAUSE is set or the loader asks for an exemplar hold,
+- at the ports, no beat is transferred on an edge at which the loader's reset copy is low
+  (``a_feat_reset``), and ``m_res_tvalid`` is low in every cycle that follows one in which the
+  post-processor's reset copy was low (``a_res_reset``),
+- in the loader, a beat never lands on an occupied entry, ``s_feat_tready`` is high exactly while an
+  entry is free once the loader is out of reset, and ``u_ebank`` never holds more than 10 rows,
 - in the tile, the chunk buffer never overflows, and the next slice is full whenever ``ctl_load``
   arrives,
 - in the post-processor (simulation only), maps arrive whole and in scale order, every interior peak has
-  d > 0, and no record is pushed into a full FIFO.
+  d > 0, no third map starts with the record FIFO full, and no record is pushed into a full FIFO.
 
 6. Post-processing
 ==================
@@ -441,26 +455,48 @@ which keeps \|q\| at 2 or less. For example s- = 0, s0 = 10 and s+ = 8 give n = 
 
 The post-processor loads its own copy of the window, influence and penalty with the first value of a
 target's first map. A register write that the core has performed before that cycle applies to that
-target, and a later one to the next target. A drain starts only if the post-processor is ready, which
-means that it has finished the last map (section 6.4) and that its two-entry record FIFO is not full,
-whatever the position of the map. One line of scores is buffered to give the neighbours on the row axis.
+target, and a later one to the next target.
+
+The post-processor gives the sequencer two signals. ``ready`` means that its pipeline can take a whole
+map, because it has finished the last one (section 6.4). ``room`` means that its two-entry record FIFO
+can take a record. A drain starts only when ``ready`` is high and, for a map at position 2 of its target,
+``room`` is high as well. Only a third map pushes a record, and the maps at positions 0 and 1 only update
+the running best, so they drain while records wait in a full FIFO.
 
 6.4 Pipeline and widths
 -----------------------
 
-The post-processor takes at most one value a cycle, with any gaps. It has five window stages, a peak
-stage and two refinement stages that the row and column axes share. It computes s at 33 bits and P at
-34 bits and compares them at full width. The record carries P[31:0], which equals P for every response
-that the array can produce (section 6.1). The window loss is computed as
-g = floor((a x (2^16 - W) + 2^15 - 1) / 2^16). The score and the penalty share one unit, which computes
+The post-processor takes at most one value a cycle, with any gaps. It has seven window stages, a peak
+stage and three refinement stages that the row and column axes share. No stage holds a whole multiplier.
+Each product is split into slices of at most six multiplier bits, with one stage for the partial
+products and one for their sum. One line of scores is buffered to give the neighbours on the row axis.
+It computes s at 33 bits and P at 34 bits and compares them at full width. The record carries P[31:0],
+which equals P for every response that the array can produce (section 6.1). The window loss is computed
+as g = floor((a x (2^16 - W) + 2^15 - 1) / 2^16). The score and the penalty share one unit, which computes
 floor((y x k + 2^15 - 1) / 2^16) with k = 2^16 - m for y >= 0 and k = 2^16 + m for y < 0. For the score
 y is R and m is g, and for the penalty y is S and m is 2^16 - p. Both forms equal those of section 6.1.
 The penalty is applied after each map of scale 0 or 2, and a running best is kept, which scale 1
 replaces when it is equal or higher and scale 2 only when it is higher.
 
-The post-processor is busy from the first value of a map until the map is finished. With the 256th value
-of a map taken at edge E, the map is finished at edge E + 9, and for a third map the record enters the
-FIFO at that edge.
+The pipeline's stages are given in the following table.
+
+========  ===========  ===================================================================
+Unit      Stage        Content
+========  ===========  ===================================================================
+Window    1            raster index, window entries w[i] and w[j]
+Window    2            partial products of w[i] x w[j]
+Window    3            2^16 - W
+Window    4            partial products of a x (2^16 - W)
+Window    5            g, and the operand y and multiplier k of the score or penalty
+Window    6            partial products of y x k
+Window    7            sum and rounding, the score s or the penalized score P
+Peak      1            first maximum and its neighbours
+Fit       1 to 3       neighbours of one axis, then n and d, then the offset q
+========  ===========  ===================================================================
+
+The pipeline is busy, and ``ready`` low, from the first value of a map until the map is finished. With
+the 256th value of a map taken at edge E, the map is finished at edge E + 12, and for a third map the
+record enters the FIFO at that edge.
 
 7. Throughput
 =============
@@ -622,8 +658,29 @@ Signal                   From            To               Use
 
 Each raw reset goes only through ``rme_sync`` and is then used synchronously. Control registers reset.
 Wide datapath registers (products, accumulators, slices, words) have no reset, since they never reach an
-output before they are written. The behaviour of each reset alone is given in Winkle-RME interface,
-section 6.
+output before they are written.
+
+The synchronized core reset drives only one stage of registered copies in the spine, and every core
+register resets from the copy of its own unit, so each unit's reset net starts at a register of its
+own. The copies are given in the following table. All of them load on the same edge, and synthesis keeps
+them apart.
+
+==========================  =====================================================================
+Copy                        Registers reset by it
+==========================  =====================================================================
+Loader                      the loader, whose copy also gates ``s_feat_tready``
+Bank block                  the feeders, the exemplar reader, the rotation, stage A and the
+                            depth-1 to depth-3 advance copies at the bank block
+Sequencer                   the sequencer
+Post-processor              the post-processor, the register file and the result stage into the
+                            post-processor
+Tile pair (four)            the ``rst_n`` of the two facing tiles, stage B with its depth-2 and
+                            depth-3 advance copies, and the feed and result stages of the pair
+==========================  =====================================================================
+
+With ``rst_n`` sampled low by the synchronizer at edge S, the synchronized reset falls at S + 1, the
+copies at S + 2, and every core register resets at S + 3. The port timing that follows from this is
+given in Winkle-RME interface, section 6.2, with the behaviour of each reset alone.
 
 9.4 Scan
 --------
