@@ -10,6 +10,7 @@
 #   MACRO_LIBS    Liberty views of macros and hardened blocks (may be empty)
 #   THREADS       thread count
 #   PLATFORM_DIR  the ASAP7 platform of the flow scripts
+#   SLVT_LIMIT    largest share of SLVT cells (0.28)
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -77,6 +78,18 @@ if {[llength $clock_gates]} {
 }
 
 # ------------------------------------------------------------------------------
+# Layout margin
+# ------------------------------------------------------------------------------
+# gatesyn spends every picosecond left over on area, which at the full period
+# gives slow carry chains that repair after placement cannot speed up. Both
+# levels aim at 0.83 of the period, keeping about 150 ps at 889 ps for what the
+# layout adds beyond the estimate: the scan flops swapped in after the
+# floorplan (13 ps of setup and clock-to-output), the top's long wires (about
+# 50 ps), the clock trees with their hold repair (15 to 30 ps) and the routing
+# still to come.
+set_layout_estimate -figures {aim 0.83}
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 synthesize -effort [setting SYNTH_EFFORT medium]
@@ -87,5 +100,32 @@ report_cell_usage -flat           > $results/synth_cells_flat.txt
 report_estimate -path_count 4     > $results/synth_estimate.txt
 report_checks -path_count 20      > $results/synth_paths.txt
 write_register_record -flat         $results/synth_registers.tsv
+
+# ------------------------------------------------------------------------------
+# Threshold mix
+# ------------------------------------------------------------------------------
+# SLVT may make up at most 28 % of the level's standard cells; macros and
+# hardened blocks are not counted. Over the limit no netlist is written.
+set slvt_limit [setting SLVT_LIMIT 0.28]
+set counts [open $results/synth_cells_flat.txt]
+set cells 0
+set slvt_cells 0
+foreach line [split [read $counts] \n] {
+    if {[regexp {^\s*(\d+)\s+[0-9.]+\s+\S+_ASAP7_75t_(L|R|SL)$} $line -> count flavour]} {
+        incr cells $count
+        if {$flavour eq "SL"} { incr slvt_cells $count }
+    }
+}
+close $counts
+if {$cells == 0} {
+    error "synth: no kit cells found in $results/synth_cells_flat.txt"
+}
+set slvt_share [expr {double($slvt_cells) / $cells}]
+puts [format "synth: SLVT %d of %d cells (%.1f %%, limit %.1f %%)" $slvt_cells $cells \
+    [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+if {$slvt_share > $slvt_limit} {
+    error [format "synth: SLVT share %.1f %% is over the limit of %.1f %%" \
+        [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+}
 
 write_netlist -flat -paths $results/synth.v
