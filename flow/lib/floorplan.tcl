@@ -77,6 +77,12 @@ proc make_region {name box insts} {
     return $region
 }
 
+# A further box of a region, in microns.
+proc add_region_box {region box} {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+}
+
 # ------------------------------------------------------------------------------
 # Blockages
 # ------------------------------------------------------------------------------
@@ -125,12 +131,11 @@ proc cut_rows_at {box} {
 # Macros
 # ------------------------------------------------------------------------------
 # Places a macro by the lower left corner of its outline as oriented, in
-# microns, and fixes it (LOCKED, written to DEF as FIXED).
+# microns, and fixes it (LOCKED, written to DEF as FIXED). place_macro moves it
+# by up to a track pitch so that its pins lie on the routing tracks, without
+# which the router finds no access to them.
 proc place_block {inst x y orientation} {
-    $inst setOrient $orientation
-    $inst setLocation [dbu $x] [dbu $y]
-    set box [$inst getBBox]
-    $inst setLocation [expr {2 * [dbu $x] - [$box xMin]}] [expr {2 * [dbu $y] - [$box yMin]}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus LOCKED
 }
 

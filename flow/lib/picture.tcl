@@ -31,10 +31,23 @@ if {[catch {
     gui::fit
 
     # The area is given, since a viewer that was never shown has no size.
+    # PICTURE_WIDTH is the width in pixels.
+    set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
     set die [[ord::get_db_block] getDieArea]
     set area [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $corner}]
     set width [expr {[lindex $area 2] - [lindex $area 0]}]
-    save_image -area $area -resolution [expr {$width / 1200.0}] $::env(PICTURE)
+    save_image -area $area -resolution [expr {$width / double($pixels)}] $::env(PICTURE)
+
+    # A text chunk after the header names the generator and the layout.
+    set channel [open $::env(PICTURE) rb]
+    set png [read $channel]
+    close $channel
+    set def [file join [file tail [file dirname $::env(PICTURE_DEF)]] [file tail $::env(PICTURE_DEF)]]
+    set text "Comment\0Drawn by flow/lib/picture.tcl from $def"
+    set chunk [binary format Ia*Iu [string length $text] tEXt$text [zlib crc32 tEXt$text]]
+    set channel [open $::env(PICTURE) wb]
+    puts -nonewline $channel [string range $png 0 32]$chunk[string range $png 33 end]
+    close $channel
 } message]} {
     puts stderr "picture: $message"
     exit 1

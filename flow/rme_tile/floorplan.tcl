@@ -68,18 +68,26 @@ pdngen
 # 16 columns, lane j and byte j of its row's slice register in column j, so the
 # slice shifts between neighbours and each byte runs straight up to its lane.
 # Band heights follow the lanes' share of the cell area.
-set lanes  {}
-set slices {}
+set lanes     {}
+set slices    {}
+set row_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {[regexp -- $lane_pattern $name -> row column]} {
         dict lappend lanes "$row $column" $inst
     } elseif {[regexp -- $slice_pattern $name -> row bit] && $bit / 8 < $lanes_per_row} {
         dict lappend slices [expr {$bit / 8}] $inst
+    } elseif {[regexp -- $row_gate_pattern $name -> row]} {
+        dict lappend row_gates $row $inst
     }
 }
 if {[dict size $lanes] != 2 * $lanes_per_row} {
     error "floorplan: found [dict size $lanes] lanes, expected [expr {2 * $lanes_per_row}]"
+}
+foreach row {0 1} {
+    if {![dict exists $row_gates $row]} {
+        error "floorplan: no lane clock gates found for row $row"
+    }
 }
 
 set lane_area 0.0
@@ -102,6 +110,9 @@ set band_top    [expr {$core_margin + $pin_band}]
 # to other cells, so a channel is left at the east side of every column for the
 # repair and clock buffers; the input registers, chunk buffers and aligners
 # take the rest of the pin band, drawn there by the pins and the slice bytes.
+# A row's lane clock gates join the lane region of the column east of the
+# row's centre line, so that each gated clock starts midway along its band.
+set centre_column [expr {$lanes_per_row / 2}]
 for {set j 0} {$j < $lanes_per_row} {incr j} {
     set x1 [expr {$core_margin + $j * $column}]
     set x2 [expr {$x1 + $box_width}]
@@ -110,8 +121,16 @@ for {set j 0} {$j < $lanes_per_row} {incr j} {
     }
     for {set row 0} {$row < 2} {incr row} {
         set y1 [expr {$band_top + $row * $lane_band}]
-        make_region lane_${row}_$j [list $x1 $y1 $x2 [expr {$y1 + $lane_band}]] [dict get $lanes "$row $j"]
+        set members [dict get $lanes "$row $j"]
+        if {$j == $centre_column} {
+            lappend members {*}[dict get $row_gates $row]
+        }
+        make_region lane_${row}_$j [list $x1 $y1 $x2 [expr {$y1 + $lane_band}]] $members
     }
+}
+foreach row {0 1} {
+    puts "floorplan: row $row clock gates in lane_${row}_$centre_column:\
+        [lmap inst [dict get $row_gates $row] {string map {\\ ""} [$inst getName]}]"
 }
 
 puts [format "floorplan: pin band %.2f um (slice bytes %.2f um), lane bands 2 x %.2f um, columns %.2f um" \

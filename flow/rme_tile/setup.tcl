@@ -33,6 +33,9 @@ set lanes_per_row 16
 # to 20 only shift toward byte 15 and are left to placement.
 set slice_pattern {^g_row\[(\d)\]\.u_slice\.(?:active_q|next_q)\[(\d+)\]}
 
+# Clock gates of the lane stages of row p: operand, product and accumulator.
+set row_gate_pattern {^g_row\[(\d)\]\.u_(?:operand|product|accum)_gate\.}
+
 # Free room for buffers at the east side of each column.
 set channel_width 0.432
 
@@ -40,6 +43,10 @@ set channel_width 0.432
 # Placement
 # ------------------------------------------------------------------------------
 set place_density 0.70
+
+# Setup is repaired to 30 ps beyond the clock, the skew that each clock tree is
+# allowed, so that the tree and its hold repair do not start from a miss.
+set place_setup_margin 30
 
 # Units for the cell report, the first match counting.
 set block_units [list \

@@ -125,8 +125,12 @@ foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {[regexp -- $loader_pattern $name]} {
         dict lappend units loader $inst
-    } elseif {[regexp -- $control_pattern $name]} {
-        dict lappend units control $inst
+    } elseif {[regexp -- $bridge_pattern $name]} {
+        dict lappend units bridge $inst
+    } elseif {[regexp -- $sequencer_pattern $name]} {
+        dict lappend units sequencer $inst
+    } elseif {[regexp -- $regfile_pattern $name]} {
+        dict lappend units regfile $inst
     } elseif {[regexp -- $postproc_pattern $name]} {
         dict lappend units postproc $inst
     } elseif {[regexp -- $ereader_pattern $name]} {
@@ -150,28 +154,37 @@ set spine_centre [expr {($spine_low + $spine_high) / 2}]
 set row_gap_low  [expr {$bank_y + $sram_height}]
 set row_gap_high [expr {$row_gap_low + $bank_row_gap}]
 
-# Loader at the spine's west end by the feature pins.
-set width 30.0
-set height [unit_height [dict get $units loader] $width]
-make_region loader [list $core_margin [expr {$spine_centre - $height / 2}] \
-    [expr {$core_margin + $width}] [expr {$spine_centre + $height / 2}]] [dict get $units loader]
-
-# Post-processor at the east end by the result pins.
+# Post-processor at the east end by the result pins, and the register file
+# just north of it, so that the 288 configuration bits stay short and only the
+# bridge's held bus crosses the die.
 set width 40.0
 set height [unit_height [dict get $units postproc] $width]
 set east_edge [expr {$die_width - $core_margin}]
+set postproc_top [expr {$spine_centre + $height / 2}]
 make_region postproc [list [expr {$east_edge - $width}] [expr {$spine_centre - $height / 2}] \
-    $east_edge [expr {$spine_centre + $height / 2}]] [dict get $units postproc]
+    $east_edge $postproc_top] [dict get $units postproc]
 
-# Sequencer, register file and APB bridge in the gap above the keep-out, by the
-# APB pins.
+set height [unit_height [dict get $units regfile] $width]
+make_region regfile [list [expr {$east_edge - $width}] [expr {$postproc_top + 2}] \
+    $east_edge [expr {$postproc_top + 2 + $height}]] [dict get $units regfile]
+
+# APB bridge in the gap above the keep-out, by the APB pins.
 set gap_west [expr {[lindex $column_x 0] + $tile_width}]
 set gap_east [lindex $column_x 1]
 set width [expr {$gap_east - $gap_west - 8}]
-set height [unit_height [dict get $units control] $width]
+set height [unit_height [dict get $units bridge] $width]
 set top_edge [expr {$die_height - $core_margin}]
-make_region control [list [expr {$gap_west + 4}] [expr {$top_edge - $height}] \
-    [expr {$gap_east - 4}] $top_edge] [dict get $units control]
+make_region bridge [list [expr {$gap_west + 4}] [expr {$top_edge - $height}] \
+    [expr {$gap_east - 4}] $top_edge] [dict get $units bridge]
+
+# Sequencer on the spine 12 um east of the bank block, between the loader, stage
+# A and the feeders on one side and the post-processor and register file on
+# the other, which all take its decisions in the next cycle.
+set width 24.0
+set height [unit_height [dict get $units sequencer] $width]
+set x1 [expr {$bank_x + $bank_width + 12}]
+make_region sequencer [list $x1 [expr {$spine_centre - $height / 2}] \
+    [expr {$x1 + $width}] [expr {$spine_centre + $height / 2}]] [dict get $units sequencer]
 
 # Exemplar reader in the channel in front of u_ebank's pins.
 set x1 [expr {$bank_x + $sram_width + $sram_halo}]
@@ -214,8 +227,21 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Operand stage A at the bank block, in the gap between the two search pairs,
 # midway between the stage B columns.
 set pair_gap_west [expr {$bank_x + $sram_width + $feeder_channel + $pair_width}]
-make_region stage_a [list [expr {$pair_gap_west + 2}] [expr {$row_gap_low + 1}] \
-    [expr {$pair_gap_west + $pair_gap - 2}] [expr {$row_gap_high - 1}]] [dict get $units stage_a]
+set pair_gap_x1   [expr {$pair_gap_west + $sram_halo}]
+set pair_gap_x2   [expr {$pair_gap_west + $pair_gap - $sram_halo}]
+make_region stage_a [list $pair_gap_x1 [expr {$row_gap_low + 1}] $pair_gap_x2 [expr {$row_gap_high - 1}]] \
+    [dict get $units stage_a]
+
+# The loader in the same gap, half above and half below stage A, in the
+# middle of the nine SRAMs' pins: its head word goes to the write register
+# beside it, which drives every SRAM, and its slot addresses to every feeder.
+# No SRAM pin is more than about 150 um away. The feature inputs cross the die
+# to it instead, since their budget leaves 506 ps inside.
+set half [snap [expr {[unit_height [dict get $units loader] [expr {$pair_gap_x2 - $pair_gap_x1}]] / 2 + \
+                      $row_height}] $row_height]
+set loader [make_region loader [list $pair_gap_x1 [expr {$row_gap_high + 1}] $pair_gap_x2 \
+    [expr {$row_gap_high + 1 + $half}]] [dict get $units loader]]
+add_region_box $loader [list $pair_gap_x1 [expr {$row_gap_low - 1 - $half}] $pair_gap_x2 [expr {$row_gap_low - 1}]]
 
 # ------------------------------------------------------------------------------
 # Taps and power grid

@@ -45,7 +45,9 @@ set sbank_pattern   {^u_sbank(\d)\.}
 
 # Units by instance name, and the density that sizes their regions.
 set loader_pattern    {^u_loader\.}
-set control_pattern   {^u_(?:sequencer|regfile|apb_bridge)\.}
+set bridge_pattern    {^u_apb_bridge\.}
+set sequencer_pattern {^u_sequencer\.}
+set regfile_pattern   {^u_regfile\.}
 set postproc_pattern  {^u_postproc\.}
 set ereader_pattern   {^u_ereader\.}
 set feeder_pattern    {^u_feeder(\d)\.}
@@ -61,6 +63,10 @@ set east_ports      {m_res_*}
 # Placement
 # ------------------------------------------------------------------------------
 set place_density 0.60
+
+# Setup is repaired to 30 ps beyond the clock, the skew that each clock tree is
+# allowed, so that the tree and its hold repair do not start from a miss.
+set place_setup_margin 30
 
 set block_units [list \
     tiles          {^u_tile\d$} \
