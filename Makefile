@@ -21,7 +21,7 @@ RTL_rme_top  := $(sort $(wildcard rtl/*.v))
 KEEP_rme_tile := rme_lane rme_slice
 KEEP_rme_top  := rme_loader rme_sequencer rme_ereader rme_feeder rme_postproc rme_regfile rme_apb_bridge
 
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 HOOKS    := $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 
 TILE_VIEWS := $(BUILD)/rme_tile/views
@@ -288,3 +288,30 @@ ci-floorplan-top:
 	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=rme_top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# ------------------------------------------------------------------------------
+# README pictures
+# ------------------------------------------------------------------------------
+# Small pictures of each level after detailed placement, committed in
+# doc/images/ for the README.
+doc/images/%_place.png: $(BUILD)/%/4_place.odb flow/lib/picture.tcl
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	PICTURE_DEF=$(BUILD)/$*/4_place.def PICTURE=$(abspath $@) PICTURE_WIDTH=800 \
+	MACRO_LEFS="$(filter %.lef,$(MACROS_$*))" QT_QPA_PLATFORM=offscreen \
+	timeout 900 $(VIEWER) -no_splash -gui flow/lib/picture.tcl > $(BUILD)/$*/logs/readme_picture.log 2>&1
+	@test -s $@
+
+readme-pictures: doc/images/rme_top_place.png doc/images/rme_tile_place.png
+
+# ------------------------------------------------------------------------------
+# Help
+# ------------------------------------------------------------------------------
+help:
+	@echo "ci                 the CI checks (the README's test command)"
+	@echo "synth-tile ...     synth, floorplan, place, clock, views of rme_tile (-tile)"
+	@echo "synth-top ...      synth, floorplan, place, clock of rme_top (-top)"
+	@echo "check-floorplan    floorplan and scan rules on the placed levels"
+	@echo "readme-pictures    pictures of both placed levels into doc/images"
+	@echo "tool-versions      versions of the tools in use"
+
+.PHONY: readme-pictures help

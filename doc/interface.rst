@@ -89,13 +89,13 @@ two registers (section 3.3). The budgets then leave the time given in Winkle-RME
      - in
      - 1, 256, 9, 1
      - ``clk``
-     - Feature beats from the NPU. They load the loader's input register in the strips west of
-       ``u_tile0`` and ``u_tile4``, beside the pins, since only 506 ps remain after the budget.
+     - Feature beats from the NPU. They load the loader's input register beside the bank block,
+       which the 506 ps left after the budget reach from the west edge.
    * - ``s_feat_tready``
      - out
      - 1
      - ``clk``
-     - The loader's free-entry register, in its input stage beside the pins, ANDed with the loader's
+     - The loader's free-entry register, beside the bank block, ANDed with the loader's
        reset copy (section 3.3).
    * - ``m_res_tvalid``, ``m_res_tdata``
      - out

@@ -575,9 +575,14 @@ Gap between ``u_tile0`` and ``u_tile1``  x 136.5 to 200.5 um (64 um)
 
 The south row is mirrored (MX) so its ports face north, and the north row is placed R0 with its ports
 facing south, so both rows face the spine. ``u_tile4`` and ``u_tile5`` stand 12 um from the keep-out. The
-north row leaves the same gap above it, which holds the sequencer and the APB bridge next to the APB pins.
-The west strips hold the loader's input stage by the feature pins, and the post-processor sits at the
-east end of the spine by the result pins.
+north row leaves the same gap above it, which holds the APB bridge next to the APB pins. The
+post-processor and the register file sit at the east end of the spine by the result pins.
+
+The plan put the loader in the west strips by the feature pins. Placement (run F2) showed its write data
+and feeder addresses crossing up to 370 um of the die to the SRAM pins, 122 ps short of the period. The
+loader therefore sits in the gap between the two search-SRAM pairs, around stage A, and the feature inputs
+use their 506 ps to cross from the west edge. The sequencer sits 12 um east of the bank block, which
+keeps its map tag and feeder controls short. The west strips hold only spine repeaters.
 
 The bank block lies at the centre of the spine. The search SRAMs (33.25 x 84 um each, with all pins on one
 long side) stand in two rows of four in facing pairs (MY and R0), with the feeder logic in the channels

@@ -1,0 +1,36 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The following
+table lists every run with the stage it reached. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
+uncertainty; before the clock tree the clocks are ideal and hold is shown
+only for reference. Overflow and DRC count are empty until a run reaches
+global and detailed routing.
+
+===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
+Run  Commit   Level     Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
+F1   621f757  rme_tile  placement   +35.6     0         -9.3                      3,300
+F1   621f757  rme_tile  clock tree  +21.0     0         +6.9
+F1   621f757  rme_top   placement   -60.5     -1,848    -6.8                      72,802
+F1   621f757  rme_top   clock tree  -203.8    -5,302    +5.4
+F2   7a7085f  rme_tile  placement   +69.1     0         -9.7                      3,351
+F2   7a7085f  rme_tile  clock tree  +11.1     0         +6.1
+F2   7a7085f  rme_top   placement   +38.7     0         -6.7                      75,204
+===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
+
+Records
+=======
+
+The records are listed in the order of the runs.
+
+* ``lanes-and-cell-counts.rst``: the first cell counts by unit and the choice
+  of LANES.
+* ``f1-first-placement.rst``: run F1, the first placement of both levels, and
+  the RTL changes that followed.
+* ``f2-placement-closed.rst``: run F2, both levels placed within the target
+  after those changes.
+* ``bench-and-mutants.rst``: the sign-off command's bench, coverage and
+  mutant runs on the RTL.
