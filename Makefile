@@ -156,22 +156,94 @@ check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/4_place.odb)
 .PHONY: synth-tile floorplan-tile place-tile clock-tile views-tile synth-top floorplan-top place-top clock-top check-floorplan
 
 # ==============================================================================
+# Routing and final layout
+# ==============================================================================
+# Global and detailed routing (6_route, with the global-route checkpoint
+# 6_global), then fill, supplies and extracted timing (final), and the merged
+# GDS from the final DEF and the kit's cell layouts.
+GDS_rme_tile := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LEF_rme_tile := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+# $(1): rme_tile
+define route_rules
+
+$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_clock.odb flow/$(1)/setup.tcl flow/$(1)/route.tcl \
+		$$(FLOW_LIB) $$(HOOKS) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
+	$$(call run_stage,$(1),6_route,flow/lib/route.tcl)
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/6_route.odb flow/$(1)/setup.tcl $$(FLOW_LIB) $$(HOOKS) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final.sum
+	$$(call run_stage,$(1),final,flow/lib/final.tcl)
+
+$(BUILD)/$(1)/final/final.def: $(BUILD)/$(1)/final/final.odb
+	@test -s $$@
+
+$(BUILD)/$(1)/final/gds.sum: $(BUILD)/$(1)/final/final.def $$(GDS_$(1)) $$(LEF_$(1)) $$(MERGE_GDS_SCRIPT) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/gds.sum
+	$$(call merge_gds,$(1),$(BUILD)/$(1)/final/final.def,$$@,$$(LEF_$(1)),$$(GDS_$(1)),$(BUILD)/$(1)/logs/gds.log)
+
+endef
+
+$(eval $(call route_rules,rme_tile))
+
+route-tile: $(BUILD)/rme_tile/6_route.odb
+final-tile: $(BUILD)/rme_tile/final/final.gds
+
+.PHONY: route-tile final-tile
+
+# ==============================================================================
+# Scan shift simulation
+# ==============================================================================
+# Shifts a marked pattern through every chain of a placed level with scan_en
+# held high and checks each scan output after exactly the chain's length. The
+# top runs with the tile's netlist of the same stage inside (SCAN_STAGE, 3_global
+# or 4_place). SCAN_BREAK=cut or swap simulates a copy with one link broken, so
+# the check must fail.
+SCAN_DIR     := $(BUILD)/scan_shift
+SCAN_STAGE   ?= 4_place
+SCAN_BREAK   ?=
+SCAN_TIMEOUT ?= 900
+
+# $(call scan_shift,LEVEL,OPTIONS)
+scan_shift = python3 scripts/scan_shift.py --netlist $(BUILD)/$(1)/$(SCAN_STAGE).v --work $(SCAN_DIR)/$(1) \
+             --simulator '$(SCAN_SIMULATOR)' --timeout $(SCAN_TIMEOUT) $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) $(2)
+
+scan-shift-tile: $(BUILD)/rme_tile/$(SCAN_STAGE).odb
+	$(call scan_shift,rme_tile,--clock clk)
+
+scan-shift-top: $(BUILD)/rme_top/$(SCAN_STAGE).odb $(BUILD)/rme_tile/$(SCAN_STAGE).odb
+	$(call scan_shift,rme_top,--clock clk --clock pclk --block $(BUILD)/rme_tile/$(SCAN_STAGE).v \
+	    --model tb/models/fakeram7_256x256.v)
+
+scan-shift: scan-shift-tile scan-shift-top
+
+.PHONY: scan-shift scan-shift-tile scan-shift-top
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 # `make ci` runs every step below in turn, goes on past a failed one and ends
 # with the line "N passed, M failed". Each step has its own target (ci-STEP)
-# and log under $(CI_DIR)/logs. MUTANTS=1 adds the mutant check to the
+# and log under $(CI_DIR)/logs. MUTANTS=0 leaves the mutant check out of the
 # function steps.
 
 CI_DIR       := $(BUILD)/ci
 CI_FAULTS    := $(CI_DIR)/faults
-MUTANTS      ?= 0
+MUTANTS      ?= 1
 EQUIV_BUDGET ?= 1200
 
 comma     := ,
 CI_CHECKS := lock,design,bench$(if $(filter 1 yes on true,$(MUTANTS)),$(comma)mutants)
 CI_STEPS  := function-tile function-top flow-tile flow-faults equiv-tile early-tile early-top \
-             floorplan-tile floorplan-top
+             floorplan-tile floorplan-top scan-shift
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -287,6 +359,12 @@ ci-floorplan-tile:
 ci-floorplan-top:
 	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=rme_top
 
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the placed levels
+# ------------------------------------------------------------------------------
+ci-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=4_place SCAN_BREAK=
+
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # ------------------------------------------------------------------------------
@@ -311,6 +389,7 @@ help:
 	@echo "synth-tile ...     synth, floorplan, place, clock, views of rme_tile (-tile)"
 	@echo "synth-top ...      synth, floorplan, place, clock of rme_top (-top)"
 	@echo "check-floorplan    floorplan and scan rules on the placed levels"
+	@echo "scan-shift         shift simulation of the placed levels' scan chains (-tile, -top)"
 	@echo "readme-pictures    pictures of both placed levels into doc/images"
 	@echo "tool-versions      versions of the tools in use"
 
