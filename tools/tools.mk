@@ -43,13 +43,3 @@ tool-versions:
 	@$(EQCHECK) --version
 
 .PHONY: tool-versions
-
-# ------------------------------------------------------------------------------
-# Layout stream
-# ------------------------------------------------------------------------------
-# $(call merge_gds,TOP,DEF,GDS,LEFS,CELL_GDS,LOG): the DEF's wiring with the
-# kit's cell layouts, streamed by KLayout with the platform's layer map.
-KLAYOUT          ?= klayout
-MERGE_GDS_SCRIPT := tools/merge_gds.py
-merge_gds = $(KLAYOUT) -zz -r $(MERGE_GDS_SCRIPT) -rd top=$(1) -rd in_def=$(2) -rd out_gds=$(3) \
-            -rd lefs="$(4)" -rd cells="$(5)" -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt > $(6) 2>&1
