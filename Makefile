@@ -21,7 +21,7 @@ RTL_rme_top  := $(sort $(wildcard rtl/*.v))
 KEEP_rme_tile := rme_lane rme_slice
 KEEP_rme_top  := rme_loader rme_sequencer rme_ereader rme_feeder rme_postproc rme_regfile rme_apb_bridge
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/route.tcl flow/lib/final.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 HOOKS    := $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 
 TILE_VIEWS := $(BUILD)/rme_tile/views
@@ -165,17 +165,24 @@ GDS_rme_tile := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fl
 LEF_rme_tile := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
+# $(call merge_gds,TOP,DEF,GDS,LEFS,CELL_GDS,LOG): the DEF's wiring with the
+# kit's cell layouts, streamed by KLayout with the platform's layer map.
+KLAYOUT          ?= klayout
+MERGE_GDS_SCRIPT := flow/lib/merge_gds.py
+merge_gds = $(KLAYOUT) -zz -r $(MERGE_GDS_SCRIPT) -rd top=$(1) -rd in_def=$(2) -rd out_gds=$(3) \
+            -rd lefs="$(4)" -rd cells="$(5)" -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt > $(6) 2>&1
+
 # $(1): rme_tile
 define route_rules
 
-$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_clock.odb flow/$(1)/setup.tcl flow/$(1)/route.tcl \
+$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_clock.odb flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/lib/route.tcl \
 		$$(FLOW_LIB) $$(HOOKS) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
 	$$(call run_stage,$(1),6_route,flow/lib/route.tcl)
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/6_route.odb flow/$(1)/setup.tcl $$(FLOW_LIB) $$(HOOKS) FORCE
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/6_route.odb flow/$(1)/setup.tcl flow/lib/final.tcl $$(FLOW_LIB) $$(HOOKS) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final.sum
@@ -389,6 +396,8 @@ help:
 	@echo "synth-tile ...     synth, floorplan, place, clock, views of rme_tile (-tile)"
 	@echo "synth-top ...      synth, floorplan, place, clock of rme_top (-top)"
 	@echo "check-floorplan    floorplan and scan rules on the placed levels"
+	@echo "route-tile         global and detailed routing of rme_tile"
+	@echo "final-tile         fill, final database and merged GDS of rme_tile"
 	@echo "scan-shift         shift simulation of the placed levels' scan chains (-tile, -top)"
 	@echo "readme-pictures    pictures of both placed levels into doc/images"
 	@echo "tool-versions      versions of the tools in use"

@@ -1,0 +1,64 @@
+# ==============================================================================
+# merge_gds.py -- routed DEF and kit cell layouts into one GDS
+# ==============================================================================
+# Run by KLayout (klayout -zz -r) with -rd top, in_def, out_gds, lefs,
+# cells and tech.
+
+import sys
+
+import pya
+
+# ------------------------------------------------------------------------------
+# Reader settings
+# ------------------------------------------------------------------------------
+# The layer map and the DEF options come from the platform's technology. Its
+# LEF paths count from the DEF's folder, so a DEF read from elsewhere would
+# lose its vias with a warning only: the LEFs are named here in full instead.
+# Placement regions and blockages are left out, since they are no mask layer.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = lefs.split()
+lefdef.read_lef_with_def = False
+lefdef.produce_regions = False
+lefdef.produce_placement_blockages = False
+options.lefdef_config = lefdef
+
+layout = pya.Layout()
+layout.read(in_def, options)
+top_cell = layout.cell(top)
+if top_cell is None:
+    sys.exit(f"gds: no cell {top} in {in_def}")
+
+# ------------------------------------------------------------------------------
+# Cell layouts
+# ------------------------------------------------------------------------------
+# The cells that the DEF reader drew from the LEFs are emptied and filled
+# again from the kit's GDS. Vias stay as the reader made them.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+for path in cells.split():
+    layout.read(path)
+
+# ------------------------------------------------------------------------------
+# Top cell only
+# ------------------------------------------------------------------------------
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top).copy_tree(top_cell)
+
+errors = 0
+for cell in merged.each_cell():
+    if cell.name != top and cell.is_empty():
+        print(f"gds: cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != top and cell.parent_cells() == 0:
+        print(f"gds: orphan cell {cell.name}")
+        errors += 1
+
+merged.write(out_gds)
+print(f"gds: wrote {out_gds}, {merged.cells()} cells, {errors} faults")
+sys.exit(1 if errors else 0)
