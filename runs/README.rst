@@ -7,7 +7,8 @@ table lists every run with the stage it reached. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
 uncertainty; before the clock tree the clocks are ideal and hold is shown
 only for reference. Overflow and DRC count are empty until a run reaches
-global and detailed routing.
+global and detailed routing. R1's timing is the sign-off command's, on
+extracted parasitics (setup at SS, hold at FF).
 
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 Run  Commit   Level     Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
@@ -19,6 +20,7 @@ F1   621f757  rme_top   clock tree  -203.8    -5,302    +5.4
 F2   7a7085f  rme_tile  placement   +69.1     0         -9.7                      3,351
 F2   7a7085f  rme_tile  clock tree  +11.1     0         +6.1
 F2   7a7085f  rme_top   placement   +38.7     0         -6.7                      75,204
+R1   7a7085f  rme_tile  routed      +18.9     0         +15.3      0         0
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 
 Records
@@ -33,4 +35,6 @@ The records are listed in the order of the runs.
 * ``f2-placement-closed.rst``: run F2, both levels placed within the target
   after those changes.
 * ``bench-and-mutants.rst``: the sign-off command's bench, coverage and
-  mutant runs on the RTL.
+  mutant runs on the RTL, and the CI run.
+* ``r1-tile-routed.rst``: run R1, the tile routed, streamed and signed off
+  once (SIGNOFF FAIL on clock slew and gate simulation).
