@@ -305,8 +305,9 @@ module rme_peak (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (rst_n && (phase_3 || phase_4) && !edge_2 && (curvature <= 35'sd0)) begin
-            $error("rme_peak: interior peak without curvature");
+        if (rst_n && (phase_3 || phase_4) && !edge_2) begin
+            a_curvature: assert (curvature > 35'sd0)
+                else $error("rme_peak: interior peak without curvature");
         end
     end
 `endif

@@ -258,30 +258,25 @@ module rme_postproc (
             pen_seen <= 1'b0;
         end else begin
             if (map_start) begin
-                if (busy) begin
-                    $error("rme_postproc: a map started while the last one is in progress");
-                end
-                if (in_pos != expected_scale) begin
-                    $error("rme_postproc: map of scale %0d where scale %0d was due", in_pos, expected_scale);
-                end
+                a_map_whole: assert (!busy)
+                    else $error("rme_postproc: a map started while the last one is in progress");
+                a_scale_order: assert (in_pos == expected_scale)
+                    else $error("rme_postproc: map of scale %0d where scale %0d was due", in_pos, expected_scale);
                 expected_scale <= (in_pos == 2'd2) ? 2'd0 : in_pos + 2'd1;
                 values_taken <= 9'd1;
             end else if (in_valid) begin
-                if (values_taken >= 9'd256) begin
-                    $error("rme_postproc: value outside a map");
-                end
+                a_value_in_map: assert (values_taken < 9'd256)
+                    else $error("rme_postproc: value outside a map");
                 values_taken <= values_taken + 9'd1;
             end
             if (pen_done) begin
                 pen_seen <= 1'b1;
             end
-            if (map_start && in_pos == 2'd2 && fifo_full) begin
-                $error("rme_postproc: a third map started with the record FIFO full");
-            end
+            a_third_room: assert (!(map_start && in_pos == 2'd2 && fifo_full))
+                else $error("rme_postproc: a third map started with the record FIFO full");
             if (refine_valid) begin
-                if (!pen_seen) begin
-                    $error("rme_postproc: offsets final before the scaled score");
-                end
+                a_penalty_first: assert (pen_seen)
+                    else $error("rme_postproc: offsets final before the scaled score");
                 pen_seen <= 1'b0;
             end
         end

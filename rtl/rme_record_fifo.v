@@ -82,8 +82,9 @@ module rme_record_fifo (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (rst_n && push && tail_valid && !pop) begin
-            $error("rme_record_fifo: push into a full FIFO");
+        if (rst_n) begin
+            a_push_room: assert (!(push && tail_valid && !pop))
+                else $error("rme_record_fifo: push into a full FIFO");
         end
     end
 `endif

@@ -367,8 +367,9 @@ module rme_window (
 `ifndef SYNTHESIS
     // The penalty pass uses stage 5 only while no response value is there.
     always @(posedge clk) begin
-        if (rst_n && pen_valid && valid_4) begin
-            $error("rme_window: penalty pass collides with a response value");
+        if (rst_n) begin
+            a_penalty_slot: assert (!(pen_valid && valid_4))
+                else $error("rme_window: penalty pass collides with a response value");
         end
     end
 `endif
