@@ -25,7 +25,7 @@ FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/route.tcl flow/lib/final.
 HOOKS    := $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 
 TILE_VIEWS := $(BUILD)/rme_tile/views
-TILE_STAGE ?= 5_clock
+TILE_STAGE ?= final/final
 
 MACROS_rme_tile :=
 MACROS_rme_top  := $(TILE_VIEWS)/rme_tile.lef $(foreach corner,slow fast typical,$(TILE_VIEWS)/rme_tile_$(corner).lib) \

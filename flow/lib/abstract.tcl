@@ -12,11 +12,18 @@ file mkdir $views
 
 # The constraints leave out set_driving_cell, whose delay would enter every arc.
 set ::block_view 1
-if {[string index $view_stage 0] >= 5} {
+if {![string is integer -strict [string index $view_stage 0]] || [string index $view_stage 0] >= 5} {
     set ::clock_tree_built 1
 }
 open_block $view_corner $flow_build/$view_stage.odb
-estimate_parasitics -placement
+
+# A routed block's view reads its extracted parasitics.
+set view_spef $flow_build/$view_stage.spef
+if {[file exists $view_spef]} {
+    read_spef $view_spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${flow_block}_$view_corner $views/${flow_block}_$view_corner.lib
 if {$view_corner eq "slow"} {

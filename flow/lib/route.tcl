@@ -81,6 +81,8 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
+# The report of the first route would otherwise stand for this one.
+file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 read_block_sdc
 set overflow [congestion_markers $congestion_report]

@@ -15,7 +15,8 @@ set_wire_rc -clock -layer M5
 set clock_tree_options {}
 run_hook clock_options
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-    -sink_clustering_enable {*}$clock_tree_options
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options
 
 # ------------------------------------------------------------------------------
 # Constraints behind the tree

@@ -6,9 +6,11 @@
 # Layers
 # ------------------------------------------------------------------------------
 # Signals on M2 to M6 as placed; the clock keeps to M4 and above, as the tree
-# was priced on M5.
+# was priced on M5. The tree of 32-flop clusters has half as many leaf nets
+# again, and at an adjustment of 0.20 one gcell edge over the slice machines
+# stayed one track short.
 set clock_layers     M4-M6
-set route_adjustment 0.20
+set route_adjustment 0.15
 
 # ------------------------------------------------------------------------------
 # Repair at global route

@@ -70,3 +70,9 @@ set scan_strip_um 8.0
 # ------------------------------------------------------------------------------
 set clock_buffers  {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew 30
+
+# Leaf clusters of 64 flops (two lanes' accumulators) left 78 ps of clock-pin
+# slew at TT against 60 after routing (run R1). Clusters of at most 32 flops
+# within 20 um bring the estimate at SS from 120 to 81 ps, about 53 ps at TT.
+set clock_cluster_size     32
+set clock_cluster_diameter 20
