@@ -255,3 +255,23 @@ proc run_hook {name} {
         uplevel #0 [list source $hooks/$name.tcl]
     }
 }
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# Gives every clock gate of one master another master of the same function,
+# and returns how many changed. The cells are legalized by the caller.
+proc swap_clock_gates {from to} {
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} {
+        error "clock gates: no master $to"
+    }
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $from} {
+            $inst swapMaster $master
+            incr swapped
+        }
+    }
+    return $swapped
+}

@@ -8,6 +8,14 @@ open_block {slow fast} $flow_build/4_place.odb
 # ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
+# The RTL's clock gates are the smallest size. Each drives a subtree of up to
+# 512 flops, and its slow edge made the gated branches the latest of the tree
+# (54 ps of skew in the tile, 91 ps at the top). A gate of four times the drive
+# halves that.
+set gates [swap_clock_gates $clock_gate_cell $clock_gate_strong]
+puts "clock: $gates clock gates now $clock_gate_strong"
+detailed_placement
+
 # The platform prices clock wires at 51 ohm/um; the tree is routed on M5 and
 # above, at about 19.
 set_wire_rc -clock -layer M5

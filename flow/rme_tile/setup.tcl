@@ -69,6 +69,8 @@ set scan_strip_um 8.0
 # Clock tree
 # ------------------------------------------------------------------------------
 set clock_buffers  {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_gate_cell   ICGx1_ASAP7_75t_L
+set clock_gate_strong ICGx4_ASAP7_75t_L
 set clock_max_skew 30
 
 # Leaf clusters of 64 flops (two lanes' accumulators) left 78 ps of clock-pin

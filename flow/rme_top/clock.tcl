@@ -8,6 +8,14 @@ open_block {slow fast} $flow_build/4_place.odb
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
+# The RTL's clock gates are the smallest size. Each drives a subtree of up to
+# 512 flops, and its slow edge made the gated branches the latest of the tree
+# (54 ps of skew in the tile, 91 ps at the top). A gate of four times the drive
+# halves that.
+set gates [swap_clock_gates $clock_gate_cell $clock_gate_strong]
+puts "clock: $gates clock gates now $clock_gate_strong"
+detailed_placement
+
 # clk reaches the tiles, the SRAMs and the top's own registers; pclk only the
 # APB bridge. Clock wires are priced on M5, not at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5

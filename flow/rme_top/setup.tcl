@@ -97,3 +97,5 @@ set sync_first_stage {\.meta\$}
 # Clock tree
 # ------------------------------------------------------------------------------
 set clock_buffers  {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_gate_cell   ICGx1_ASAP7_75t_L
+set clock_gate_strong ICGx4_ASAP7_75t_L
