@@ -165,12 +165,20 @@ GDS_rme_tile := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fl
 LEF_rme_tile := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
+# The top takes the tile's own GDS, and keeps the SRAMs, which the kit ships
+# without a layout, as empty cells.
+GDS_rme_top    := $(GDS_rme_tile)
+LEF_rme_top    := $(LEF_rme_tile) $(filter %.lef,$(MACROS_rme_top))
+BLOCKS_rme_top := $(BUILD)/rme_tile/final/final.gds
+EMPTY_rme_top  := fakeram7_256x256
+
 # $(call merge_gds,TOP,DEF,GDS,LEFS,CELL_GDS,LOG): the DEF's wiring with the
 # kit's cell layouts, streamed by KLayout with the platform's layer map.
 KLAYOUT          ?= klayout
 MERGE_GDS_SCRIPT := flow/lib/merge_gds.py
 merge_gds = $(KLAYOUT) -zz -r $(MERGE_GDS_SCRIPT) -rd top=$(1) -rd in_def=$(2) -rd out_gds=$(3) \
-            -rd lefs="$(4)" -rd cells="$(5)" -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt > $(6) 2>&1
+            -rd lefs="$(4)" -rd cells="$(5)" -rd blocks="$(BLOCKS_$(1))" -rd empty="$(EMPTY_$(1))" \
+            -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt > $(6) 2>&1
 
 # $(1): rme_tile
 define route_rules
@@ -191,7 +199,8 @@ $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final.sum
 $(BUILD)/$(1)/final/final.def: $(BUILD)/$(1)/final/final.odb
 	@test -s $$@
 
-$(BUILD)/$(1)/final/gds.sum: $(BUILD)/$(1)/final/final.def $$(GDS_$(1)) $$(LEF_$(1)) $$(MERGE_GDS_SCRIPT) FORCE
+$(BUILD)/$(1)/final/gds.sum: $(BUILD)/$(1)/final/final.def $$(GDS_$(1)) $$(LEF_$(1)) $$(BLOCKS_$(1)) \
+		$$(MERGE_GDS_SCRIPT) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/gds.sum
@@ -199,12 +208,14 @@ $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/gds.sum
 
 endef
 
-$(eval $(call route_rules,rme_tile))
+$(foreach level,rme_tile rme_top,$(eval $(call route_rules,$(level))))
 
 route-tile: $(BUILD)/rme_tile/6_route.odb
 final-tile: $(BUILD)/rme_tile/final/final.gds
+route-top: $(BUILD)/rme_top/6_route.odb
+final-top: $(BUILD)/rme_top/final/final.gds
 
-.PHONY: route-tile final-tile
+.PHONY: route-tile final-tile route-top final-top
 
 # ==============================================================================
 # Scan shift simulation

@@ -2,7 +2,8 @@
 # merge_gds.py -- routed DEF and kit cell layouts into one GDS
 # ==============================================================================
 # Run by KLayout (klayout -zz -r) with -rd top, in_def, out_gds, lefs,
-# cells and tech.
+# cells and tech, and optionally blocks (hardened blocks' GDS) and empty
+# (macros without a layout).
 
 import sys
 
@@ -43,6 +44,13 @@ for cell in layout.each_cell():
 for path in cells.split():
     layout.read(path)
 
+# Hardened blocks come with the kit's cells inside, so their layouts replace
+# whatever the kit's files already gave a cell of the same name.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in globals().get("blocks", "").split():
+    layout.read(path, block_options)
+
 # ------------------------------------------------------------------------------
 # Top cell only
 # ------------------------------------------------------------------------------
@@ -50,9 +58,15 @@ merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(top_cell)
 
+# Macros that the kit ships without a layout (the fakeram SRAMs) stay empty
+# cells, named in -rd empty.
+allowed_empty = set(globals().get("empty", "").split())
 errors = 0
 for cell in merged.each_cell():
     if cell.name != top and cell.is_empty():
+        if cell.name in allowed_empty:
+            print(f"gds: cell {cell.name} has no layout in the kit, left empty")
+            continue
         print(f"gds: cell {cell.name} has no layout")
         errors += 1
     if cell.name != top and cell.parent_cells() == 0:

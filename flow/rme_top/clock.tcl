@@ -33,6 +33,81 @@ read_block_sdc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Tile clock pins
+# ------------------------------------------------------------------------------
+# The tree balances a tile's clock pin by the largest insertion that its view
+# gives, so the tiles' registers came out about 40 ps ahead of the top's.
+# Each tile pin gets delay cells until the pin's arrival plus the tile's mean
+# register latency lies within one step of the top registers' mean.
+proc top_register_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master in {rme_tile fakeram7_256x256}} { continue }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+set register_arrival [top_register_arrival]
+foreach pin [get_pins u_tile*/clk] {
+    for {set added 0} {$added < $tile_clock_max_cells} {incr added} {
+        set lag [expr {$register_arrival - [get_property $pin arrival_max_rise] - $tile_clock_latency}]
+        if {$lag < $tile_clock_step} { break }
+        insert_buffer -buffer_cell $tile_clock_cell -load_pins $pin \
+            -buffer_name tile_clock_delay -net_name tile_clock_delay
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s %.1f ps, %d delay cells" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] $added]
+}
+
+# ------------------------------------------------------------------------------
+# Early leaves
+# ------------------------------------------------------------------------------
+# The tree leaves its gated branches up to 100 ps behind the free ones. A leaf
+# net whose registers or SRAM clock pins all come more than the skew aim ahead
+# of the latest register gets a delay cell after its driver, which moves them
+# together.
+proc leaf_arrivals {} {
+    set sinks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_256x256"] -filter "name == clk"]
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "rme_tile"} { lappend sinks $pin }
+    }
+    set leaves {}
+    foreach pin $sinks {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+    }
+    return $leaves
+}
+
+set latest 0.0
+dict for {net arrivals} [leaf_arrivals] {
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+}
+set floor [expr {$latest - $clock_skew_aim}]
+set lifted 0
+for {set round 0} {$round < $leaf_delay_rounds} {incr round} {
+    set early {}
+    dict for {net arrivals} [leaf_arrivals] {
+        if {[tcl::mathfunc::min {*}$arrivals] < $floor} { lappend early $net }
+    }
+    if {![llength $early]} { break }
+    foreach net $early {
+        insert_buffer -buffer_cell $tile_clock_cell -net [get_nets $net] \
+            -buffer_name leaf_clock_delay -net_name leaf_clock_delay
+        incr lifted
+    }
+    estimate_parasitics -placement
+}
+puts [format "clock: latest register %.1f ps, %d delay cells on leaves below %.1f ps" $latest $lifted $floor]
+
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # The half-size delay cells serve hold only; the SRAMs' inputs need about 50 ps

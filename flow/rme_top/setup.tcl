@@ -99,3 +99,15 @@ set sync_first_stage {\.meta\$}
 set clock_buffers  {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_gate_cell   ICGx1_ASAP7_75t_L
 set clock_gate_strong ICGx4_ASAP7_75t_L
+
+# Mean clock latency of the tile's registers behind its clock pin at SS, from
+# the tile's final database with extracted parasitics (171.9 to 206.8 ps).
+set tile_clock_latency   187.0
+set tile_clock_cell      BUFx2_ASAP7_75t_L
+set tile_clock_step      12.0
+set tile_clock_max_cells 4
+
+# Registers of the top's own tree are kept within this of the latest one, which
+# leaves 10 ps of the 100 ps core-domain skew to routing.
+set clock_skew_aim    90.0
+set leaf_delay_rounds 3
