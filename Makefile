@@ -143,11 +143,12 @@ clock-top: $(BUILD)/rme_top/5_clock.odb
 # design in memory first, so the check must fail.
 CHECK_BREAK  ?= 0
 CHECK_LEVELS ?= rme_tile rme_top
+CHECK_STAGE  ?= 4_place
 
-check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/4_place.odb)
+check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).odb)
 	@for level in $(CHECK_LEVELS); do \
 	    log=$(BUILD)/$$level/logs/check_floorplan.log; \
-	    BLOCK=$$level BUILD_DIR=$(BUILD)/$$level BUILD_ROOT=$(BUILD) CHECK_BREAK=$(CHECK_BREAK) \
+	    BLOCK=$$level BUILD_DIR=$(BUILD)/$$level BUILD_ROOT=$(BUILD) CHECK_BREAK=$(CHECK_BREAK) CHECK_STAGE=$(CHECK_STAGE) \
 	        $(call layout,scripts/check_floorplan.tcl,$$log); status=$$?; \
 	    grep -h "^check:" $$log || cat $$log; \
 	    test $$status -eq 0 || exit 1; \
@@ -244,6 +245,68 @@ scan-shift-top: $(BUILD)/rme_top/$(SCAN_STAGE).odb $(BUILD)/rme_tile/$(SCAN_STAG
 scan-shift: scan-shift-tile scan-shift-top
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top
+
+# ==============================================================================
+# Flat timing and clock skew
+# ==============================================================================
+# Setup and hold of the final top with the tile's netlist and parasitics in
+# every tile, one corner a session, and the spread of clk at every register
+# and SRAM, flat and in the tile alone. They run in OpenROAD's own timer, the
+# one that sign-off uses (tools/README.rst says why). FLAT_BREAK=clock (or spef
+# for the timing) breaks the input on purpose, so the check must fail.
+TIMER        ?= openroad
+timer         = $(TIMER) -no_splash -exit $(1) > $(2) 2>&1
+FLAT_DIR     := $(BUILD)/flat
+FLAT_CORNERS ?= slow fast
+SKEW_CORNERS ?= slow typical fast
+SKEW_LEVELS  ?= rme_tile rme_top
+FLAT_BREAK   ?=
+
+flat-timing: $(foreach level,rme_tile rme_top,$(BUILD)/$(level)/final/final.odb)
+	@mkdir -p $(FLAT_DIR)/logs
+	@failed=0; for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/logs/flat_timing_$$corner.log; \
+	    BUILD_ROOT=$(BUILD) FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=$$corner FLAT_BREAK=$(FLAT_BREAK) \
+	        $(call timer,scripts/flat_timing.tcl,$$log) || failed=1; \
+	    grep -h "^flat-timing:" $$log || tail -n 20 $$log; \
+	done; test $$failed -eq 0
+
+clock-skew: $(foreach level,$(SKEW_LEVELS),$(BUILD)/$(level)/final/final.odb)
+	@mkdir -p $(FLAT_DIR)/logs
+	@failed=0; for level in $(SKEW_LEVELS); do for corner in $(SKEW_CORNERS); do \
+	    log=$(FLAT_DIR)/logs/clock_skew_$${level}_$$corner.log; \
+	    BUILD_ROOT=$(BUILD) FLAT_DIR=$(FLAT_DIR) FLAT_LEVEL=$$level FLAT_CORNER=$$corner FLAT_BREAK=$(FLAT_BREAK) \
+	        $(call timer,scripts/clock_skew.tcl,$$log) || failed=1; \
+	    grep -h "^clock-skew:" $$log || tail -n 20 $$log; \
+	done; done; test $$failed -eq 0
+
+.PHONY: flat-timing clock-skew
+
+# ==============================================================================
+# Reset states
+# ==============================================================================
+# Four-state simulation of rme_top through reset, as RTL and as the netlists of
+# RESET_STAGE: every control output must be known from the cycle in which the
+# resets rise. RESET_BREAK=cut leaves the core reset synchronizer's input open
+# in a copy, so the check must fail.
+RESET_DIR   := $(BUILD)/reset_states
+RESET_STAGE ?= final/final
+RESET_BREAK ?=
+
+# $(call reset_states,NAME,OPTIONS)
+reset_states = python3 scripts/reset_states.py --work $(RESET_DIR)/$(1) --simulator '$(SCAN_SIMULATOR)' \
+               --timeout $(SCAN_TIMEOUT) --model tb/models/fakeram7_256x256.v \
+               $(if $(RESET_BREAK),--break $(RESET_BREAK)) $(2)
+
+reset-states-rtl:
+	$(call reset_states,rtl,--rtl rtl --model tb/models/ICGx1_ASAP7_75t_L.v)
+
+reset-states-top: $(BUILD)/rme_top/$(RESET_STAGE).odb $(BUILD)/rme_tile/$(RESET_STAGE).odb
+	$(call reset_states,rme_top,--netlist $(BUILD)/rme_top/$(RESET_STAGE).v --block $(BUILD)/rme_tile/$(RESET_STAGE).v)
+
+reset-states: reset-states-rtl reset-states-top
+
+.PHONY: reset-states reset-states-rtl reset-states-top
 
 # ==============================================================================
 # Continuous integration

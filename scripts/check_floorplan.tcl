@@ -443,5 +443,37 @@ if {$flow_block eq "rme_top"} {
     rule placed_utilization [expr {$placed <= 0.80}] [format "%.3f of the free core" $placed]
 }
 
+# ------------------------------------------------------------------------------
+# Threshold voltage mix
+# ------------------------------------------------------------------------------
+# Logic cells are the standard cells of LEF class CORE without a subclass, so
+# taps, fillers, decaps, tie cells and blocks (the tiles and SRAMs of the top)
+# are left out.
+set logic_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} { lappend logic_cells $inst }
+}
+
+# With CHECK_BREAK, half of the logic cells are first swapped for their SLVT
+# twins.
+if {[flow_setting CHECK_BREAK 0]} {
+    set swapped 0
+    foreach inst $logic_cells {
+        if {2 * $swapped >= [llength $logic_cells]} break
+        if {[regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
+            set master [[ord::get_db] findMaster $twin]
+            if {$master ne "NULL" && [$inst swapMaster $master]} { incr swapped }
+        }
+    }
+}
+
+set slvt_cells 0
+foreach inst $logic_cells {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_cells }
+}
+set slvt_share [expr {[llength $logic_cells] ? 100.0 * $slvt_cells / [llength $logic_cells] : 100.0}]
+rule slvt_share [expr {[llength $logic_cells] > 0 && $slvt_share <= 28.0}] \
+    [format "%d of %d logic cells SLVT, %.1f %% (28 %% at most)" $slvt_cells [llength $logic_cells] $slvt_share]
+
 puts "check: $failures rules failed"
 exit [expr {$failures ? 1 : 0}]
