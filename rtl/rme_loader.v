@@ -49,9 +49,11 @@ module rme_loader (
     output reg          stream_error
 );
 
-    localparam [1:0] S_IDLE    = 2'd0;
-    localparam [1:0] S_MAP     = 2'd1;
-    localparam [1:0] S_PHANTOM = 2'd2;
+    localparam [2:0] S_IDLE    = 3'd0;
+    localparam [2:0] S_MAP     = 3'd1;
+    localparam [2:0] S_PHANTOM = 3'd2;
+    localparam [2:0] S_REST    = 3'd3;
+    localparam [2:0] S_DISCARD = 3'd4;
 
     localparam [1:0] P_EXEMPLAR = 2'd0;
 
@@ -72,7 +74,8 @@ module rme_loader (
 
     wire push  = s_valid & s_ready;
     wire grant;
-    wire pop   = grant;
+    wire discard;
+    wire pop   = grant | discard;
 
     reg [1:0] valid_next;
 
@@ -254,7 +257,7 @@ module rme_loader (
     // Framing state
     // ------------------------------------------------------------------------
 
-    reg [1:0] state;
+    reg [2:0] state;
     reg       map_exemplar;
     reg [4:0] row;
     reg [6:0] word;
@@ -276,8 +279,9 @@ module rme_loader (
     wire       row_start  = (word == 7'd0);
     wire       slot_ok    = ~row_start | (map_exemplar ? exemplar_free : search_free[bank]);
     wire       port_ok    = map_exemplar ? ~exemplar_read1 : ~search_read1;
-    wire       last_beat  = map_exemplar ? (row == 5'd5 && word == 7'd23)
-                                         : (row == 5'd20 && word == 7'd83);
+    wire       last_row   = map_exemplar ? (row == 5'd5) : (row == 5'd20);
+    wire       last_word  = map_exemplar ? (word == 7'd23) : (word == 7'd83);
+    wire       last_beat  = last_row & last_word;
     wire       last_error = (head_last != last_beat);
 
     reg  [7:0] row_base;
@@ -295,7 +299,8 @@ module rme_loader (
 
     wire [7:0] beat_addr = row_start ? row_base : next_addr;
 
-    assign grant = (state == S_MAP) & head_valid & slot_ok & port_ok;
+    assign grant   = (state == S_MAP) & head_valid & slot_ok & port_ok;
+    assign discard = (state == S_DISCARD) & head_valid;
 
     assign search_write   = {8{grant & ~map_exemplar}} & (8'd1 << bank);
     assign exemplar_write = grant & map_exemplar;
@@ -311,6 +316,7 @@ module rme_loader (
     // Phantom rows
     wire [2:0] phantom_bank = row[2:0];
     wire       phantom_ok   = phantom_exemplar ? exemplar_free : search_free[phantom_bank];
+    wire       rest_ok      = map_exemplar ? exemplar_free : search_free[bank];
 
     // ------------------------------------------------------------------------
     // Framing sequence
@@ -419,15 +425,31 @@ module rme_loader (
                                 queue_flag[current_entry] <= 1'b1;
                         end
                         if (last_beat) begin
-                            state <= S_IDLE;
+                            // Without TLAST the beats up to the next TLAST are dropped
+                            state <= head_last ? S_IDLE : S_DISCARD;
                             if (!map_exemplar) begin
                                 pos_map   <= pos_map + 3'd1;
                                 pos_beats <= 11'd0;
                             end
+                        end else if (head_last) begin
+                            // An early TLAST ends the map. The rest of the row
+                            // counts as written and the remaining rows follow as
+                            // phantom rows, so the rings keep in step.
+                            state <= last_row ? S_IDLE : S_REST;
+                            word  <= 7'd0;
+                            row   <= row + 5'd1;
+                            if (!map_exemplar) begin
+                                if (last_row) begin
+                                    pos_map   <= pos_map + 3'd1;
+                                    pos_beats <= 11'd0;
+                                end else begin
+                                    pos_beats <= pos_beats + 11'd84 - {4'd0, word};
+                                end
+                            end
                         end else begin
                             if (!map_exemplar)
                                 pos_beats <= pos_beats + 11'd1;
-                            if (word == (map_exemplar ? 7'd23 : 7'd83)) begin
+                            if (last_word) begin
                                 word <= 7'd0;
                                 row  <= row + 5'd1;
                             end else begin
@@ -484,6 +506,36 @@ module rme_loader (
                     end
                 end
 
+                // Rows of a map cut short by TLAST
+                S_REST: begin
+                    if (rest_ok) begin
+                        if (map_exemplar) begin
+                            exemplar_ptr   <= (exemplar_ptr == 4'd9) ? 4'd0 : exemplar_ptr + 4'd1;
+                            exemplar_alloc <= exemplar_alloc + 4'd1;
+                        end else begin
+                            search_ptr[bank]   <= (search_ptr[bank] == 2'd2) ? 2'd0 : search_ptr[bank] + 2'd1;
+                            search_alloc[bank] <= search_alloc[bank] + 3'd1;
+                        end
+                        if (last_row) begin
+                            state <= S_IDLE;
+                            if (!map_exemplar) begin
+                                pos_map   <= pos_map + 3'd1;
+                                pos_beats <= 11'd0;
+                            end
+                        end else begin
+                            row <= row + 5'd1;
+                            if (!map_exemplar)
+                                pos_beats <= pos_beats + 11'd84;
+                        end
+                    end
+                end
+
+                // Beats after a map that ended without TLAST, up to the next TLAST
+                S_DISCARD: begin
+                    if (head_valid && head_last)
+                        state <= S_IDLE;
+                end
+
                 default: begin
                     state <= S_IDLE;
                 end
@@ -492,7 +544,8 @@ module rme_loader (
         end
     end
 
-    assign busy = (state != S_IDLE) | (|entry_valid);
+    // A loader that waits for a TLAST to drop beats up to it holds no work
+    assign busy = ((state != S_IDLE) & (state != S_DISCARD)) | (|entry_valid);
 
     // ------------------------------------------------------------------------
     // Assertions
@@ -507,9 +560,11 @@ module rme_loader (
     a_push_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !entry_valid[write_ptr]);
 
     // TREADY is high exactly while an entry is free, one cycle after reset
-    // excepted.
+    // excepted. The antecedent samples the reset copy as well, since the
+    // disable term reads its current value, which a reset of one cycle has
+    // already raised again at the edge that checks the reset cycle.
     a_ready_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        $past(rst_n) |-> (s_ready == ~(entry_valid[0] & entry_valid[1])));
+        (rst_n && $past(rst_n)) |-> (s_ready == ~(entry_valid[0] & entry_valid[1])));
 
     // Allocation never runs past the ring.
     a_exemplar_ring: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) exemplar_in_use <= 4'd10);

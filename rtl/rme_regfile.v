@@ -322,4 +322,12 @@ module rme_regfile (
     assign bus_rdata = rdata;
     assign bus_slverr = slverr;
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // No access is performed while the reset status is set, so one that the
+    // bridge refuses for a core reset has had no effect.
+    a_access_reset: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(access && reset_status));
+
 endmodule
