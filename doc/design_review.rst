@@ -16,6 +16,11 @@ frames, release at the last read, and a two-entry loader buffer. These changes w
 way, which gave R11 to R14. The later registered reset copies and the drain rule by map position are
 reflected in the fixes and covers of R7, R11 and R12.
 
+A second review of the plan worked four more cases through the design as built, which gave R15 to R18.
+Each was first shown by a directed test, an assertion or both on the RTL as it stood. R15 failed and
+was fixed in the loader, and it revises the framing that R5 chose. R16 to R18 passed as built, and
+only their tests and the documents changed.
+
 2. Findings
 ===========
 
@@ -74,7 +79,7 @@ description lists were run in the simulator on the RTL as built, and all nine pa
        mismatched. Restarting on the next exemplar deadlocked on ring slots.
      - high
      - Maps are framed by beat count, TLAST is only checked, a flagged map is consumed and handed on as
-       complete, and a kind-3 map always opens a new target.
+       complete, and a kind-3 map always opens a new target. Framing by count was replaced in R15.
      - ``+test=errors`` with each error followed by good targets (run). The model's stream rules are
        checked by its self-check (run).
    * - R6
@@ -153,6 +158,53 @@ description lists were run in the simulator on the RTL as built, and all nine pa
        placement.
      - Per-unit cell counts of the first synthesis and after placement, with the reasons for each
        excess, in the run record "Lane count and first cell counts".
+   * - R15
+     - A core reset 1,000 beats into a scale-0 map, after which the source sent the other 764 beats,
+       made the loader frame them with the first 1,000 beats of the next target as one map. Every
+       later map then started 764 beats off, and one lost beat shifted the stream by one for good.
+     - high
+     - Fixed in the RTL. A map ends at its TLAST or at its count. A map cut short by TLAST is flagged,
+       the rest of its row counts as written, and its other rows take their slots as phantom rows.
+       A map that reaches its count without TLAST is flagged, and the beats up to the next TLAST are
+       dropped. R5 framed by count because a map cut short left its rows untaken and the rings out of
+       step. Phantom rows now keep the rings and the sequencer in step, so TLAST can frame again, and
+       R5's case costs the map after the one without TLAST instead of every later map.
+     - ``+test=errors`` with an exemplar and a search map cut short, a map one beat short, a map one
+       beat long and a missing TLAST followed by a map, and ``+test=resets`` with the 1,000 + 764
+       case, each followed by good targets checked bit-exact (run). Both runs fail on the former
+       loader (run). The model's self-check, which fails on the former framing (run).
+   * - R16
+     - A target cut short was thought never to free its exemplar slots. Exemplar A fills slots 0 to
+       5, its scale-2 map is missing, and exemplar B follows scale 1, so B's row 4 needs the slot
+       that only phase 0 of A's third map frees.
+     - high
+     - None needed. The phantom scale-2 map that B's exemplar causes is computed like any map, and
+       its phases release A's slots. The specification now states it.
+     - ``+test=errors``, in which beat 98 of B waits 936 cycles with ten exemplar slots of ten in use,
+       and B's record is bit-exact (run).
+   * - R17
+     - After a core reset of one cycle, a write whose request rose while the core's reset status was
+       still set might be performed by the core and still answer PSLVERR.
+     - high
+     - None needed. The core acts only on a request that it has seen low while its reset status was
+       clear. An assertion now checks that no access is performed while the status is set.
+     - ``+test=resets`` with 14 one-cycle core resets at varying ``pclk`` phases, and a write posted
+       from 8 ns to 3.5 ns before ten of them, so that its request rises after the reset has acted
+       but before the bridge sees the reset status, and 18 ns to 30 ns after the other four. 11
+       answered PSLVERR and left the register unchanged, and 3 answered OKAY and changed it (run).
+       A probe in a trial copy of the testbench saw all ten of those requests reach the core while
+       the status was set. A register file that arms on a low request alone fails at the first
+       write (run). Assertion ``a_access_reset`` (in the RTL).
+   * - R18
+     - No rule decided between a loader write and a feeder read on a search SRAM's single port.
+     - medium
+     - None needed. The feeder's read wins, the beat waits in its entry, ``s_feat_tready`` falls when
+       both entries are pending, and the stream position counts a beat at its grant. The
+       specification and the interface state the priority.
+     - Assertion ``a_search_port`` (in the RTL). ``+test=workload`` counts at the port the cycles in
+       which a search beat from inside a row waits at the head of a full buffer, which only a
+       feeder read can cause. It saw 2,725, each a fall of ``s_feat_tready``, with every record
+       bit-exact (run). ``+test=extremes`` sees none while PAUSE holds the array (run).
 
 The review of the changes found the following sound:
 

@@ -84,7 +84,8 @@ two registers (section 3.3). The budgets then leave the time given in Winkle-RME
      - 9
      - both
      - Scan chain outputs, tied to 0 in the RTL and connected to the last flip-flop of each chain when the
-       flow stitches the chains.
+       flow stitches the chains. They are valid only in the ``shift`` mode. In ``func`` they toggle with
+       the last flip-flop of each chain, are not timed and must not be read.
    * - ``s_feat_tvalid``, ``s_feat_tdata``, ``s_feat_tuser``, ``s_feat_tlast``
      - in
      - 1, 256, 9, 1
@@ -181,10 +182,20 @@ Kind  Map         Beats  Position in its target
 3     exemplar    144    E, always the start of a new target
 ====  ==========  =====  ====================================
 
-A map's length comes from the kind on its first beat, and the TUSER of its later beats is ignored.
-TLAST must be 1 on a map's last beat and 0 on every other beat. Any difference flags the map, and the map
-is still consumed to its count. A TLAST that comes one beat late therefore flags two maps, the one whose
-last beat lacks it and the next one, whose first beat carries it.
+A map's count of beats comes from the kind on its first beat, and the TUSER of its later beats is
+ignored. TLAST must be 1 on a map's last beat and 0 on every other beat. A map ends at its TLAST beat or
+at its count, whichever comes first. A lost or extra beat therefore costs only the map in which it
+occurs, a missing TLAST costs the map after it as well, and the stream is framed correctly again from
+the next map boundary.
+
+- A TLAST before the count flags the map and ends it there. The missing beats count as written. The
+  rest of the current row is added to the stream position, and every remaining row takes its slot in
+  turn as a phantom row (section 3.2), so the slot rings and the sequencer stay in step. The next beat
+  is the first beat of a map.
+- A count reached without TLAST flags the map. The loader then drops the beats that follow, up to and
+  including the next beat with TLAST. A dropped beat is accepted as usual but written nowhere and not
+  counted in the stream position, and the beat after the dropped TLAST is the first beat of a map. A
+  TLAST one beat late therefore flags one map, and a missing TLAST also loses the map that follows.
 
 3.2 Targets
 -----------
@@ -202,7 +213,8 @@ targets by the following rules:
 
 A phantom map writes nothing but is handed on as complete. Its words count as written and each of its
 rows takes its slot in turn, so the slot rings and the sequencer never lose step. It is computed like any
-other map, on whatever its slots hold, and it counts as a completed map in MAP_PERIOD.
+other map, on whatever its slots hold, its phases release its slots as those of any map do, and it
+counts as a completed map in MAP_PERIOD.
 
 A target's record carries the OR of its maps' flags. A flagged record holds the track that opened the
 target and its error bit, and its score, position and scale are unspecified. Every flagged map sets
@@ -212,10 +224,12 @@ following table.
 =====================================  ============================================================
 Stream                                 Outcome
 =====================================  ============================================================
-TLAST on a beat before the last        the map is flagged and consumed to its count
-TLAST missing on the last beat         the map is flagged
-TLAST one beat late                    the map and the next map are flagged, in two targets if the
-                                       next map is an exemplar
+TLAST on a beat before the last        the map is flagged and ends at that beat, its other rows
+(map cut short, one beat short)        are phantom rows, and the next beat starts a map
+TLAST one beat late (map one beat      the map is flagged, and the extra beat is dropped
+long)
+TLAST missing                          the map is flagged, and the beats that follow are dropped up
+                                       to and including the next TLAST, normally the whole next map
 Scale map of the wrong kind            the map is flagged and takes the next position
 Scale map of the wrong track           the map is flagged, the record keeps the opening track
 Exemplar where a scale is expected     flagged phantoms close the current target, and the exemplar
@@ -224,9 +238,15 @@ Scale map where an exemplar is         a flagged phantom exemplar opens the targ
 expected                               track, and the map takes S0
 =====================================  ============================================================
 
-After a core reset the loader expects the first beat of a map at position E. A source that was in the
-middle of a target when the reset came should restart at a target boundary, or its remaining beats are
-framed and flagged by these rules.
+After a core reset the loader takes the next beat as the first beat of a map at position E. A source
+that was in the middle of a map when the reset came, and goes on with the rest of it, has those beats
+framed as a map that begins with the first of them, which carries the TUSER of that beat. The map ends
+at their TLAST, either cut short by it or, when its count is reached first, with the beats up to the
+TLAST dropped. It is flagged, so the target that it opens is flagged, and the stream is
+framed correctly from the beat after that TLAST. For example, with a core reset after 1,000 beats of a
+scale-0 map and TUSER kind 0 on the next beat, the other 764 beats get a phantom exemplar and form a
+scale-0 map cut short in row 9, and the next exemplar closes that target with phantom maps for S1
+and S2.
 
 3.3 Ready
 ---------
@@ -241,7 +261,9 @@ A beat waits in its entry while the slot of its row is not yet free (Winkle-RME 
 3.2), while a feeder reads the same search SRAM in that cycle, since the feeder's read wins, and for one
 cycle at the first beat of each map, which the loader decodes before it writes. The first beat of a
 search map also waits while the map descriptor queue is full, and a phantom map, one row a cycle,
-delays the beat that caused it.
+delays the beat that caused it, as do the phantom rows of a map cut short by TLAST. The stream position
+counts a beat when its write is granted, so a write that a feeder read defers is counted one cycle
+later. A beat that the loader drops leaves its entry in the cycle in which it is at the head.
 
 An exemplar beat at the head of the buffer with its slot free asks the sequencer for one held step. If
 the step then due is a MAC step, the array holds for that step and the beat is written in the port cycle
@@ -321,7 +343,8 @@ CTRL.IRQ_EN                     enables ``irq``
 STATUS.ERROR                    set by every flagged map, sticky, cleared by writing 1
 STATUS.BUSY                     1 while the loader holds a beat or is framing a map, a map is
                                 queued, computing or draining, drained values are on their way to
-                                the post-processor, or the flush after a drain runs
+                                the post-processor, or the flush after a drain runs. A loader that
+                                only waits for a TLAST up to which it drops beats is not busy
 STATUS.HELD                     1 while PAUSE holds the array
 MAP_PERIOD[15:0]                clk cycles between the last steps of the last two maps, saturating at
                                 0xFFFF, counted from the end of the core reset for the first map

@@ -115,8 +115,22 @@ The loader takes beats into a buffer of two 256-bit entries and writes each beat
 row, by the stream rules of Winkle-RME interface, section 3. The first beat of a map is decoded in one
 cycle before its write. A write is granted when the slot of its row is free and no read of that SRAM is
 issued for the same port cycle, which the loader judges from its own copy of the sequencer's depth-0
-read bits. An entry is freed at its grant, and the loader's stream position counts the beat at its
-grant.
+read bits. A feeder's read therefore always wins the port, and the write waits in its entry. An entry
+is freed at its grant, and the loader's stream position counts the beat at its grant.
+
+A map ends at its TLAST beat or at its beat count (144 or 1,764), whichever comes first. The stream
+position is the map being written and the count of its beats written. When TLAST ends a map early,
+the loader flags the map and writes the TLAST beat, adds the rest of the current row to the stream
+position, and then takes a slot for each remaining row in turn, one a cycle, as for the rows of a
+phantom map (section 3.3). A search row taken so adds 84 beats to the position, and the map is complete
+after row 20. An exemplar row takes the next exemplar slot. When the count is reached without TLAST,
+the loader flags the map and then drops beats, one a cycle, up to and including the next beat with
+TLAST. A dropped beat is written nowhere and not counted. In both cases the next beat that the loader
+keeps is decoded as the first beat of a map.
+
+After a core reset the loader decodes the next beat as the first beat of a map at position E. The rest
+of a map that the source resumes after the reset therefore ends at its TLAST as a flagged map of its
+own, and the stream is framed correctly from the beat that follows (Winkle-RME interface, section 3.2).
 
 On the grant edge the write is registered beside the memories. The port registers of the SRAM
 (section 5.2) take the write address and enables, and the write word register ``write_word`` beside the
@@ -173,7 +187,14 @@ A phantom map (Winkle-RME interface, section 3.2) writes nothing. The loader gen
 cycle, and each row waits for its slot and takes it in turn. A phantom search row adds 84 beats to the
 stream position, so the frames that read it count as present. A phantom scale map enters the descriptor
 queue with its flag set and is computed like any map, on whatever its slots hold. A phantom exemplar
-takes six exemplar slots and flags the scale-0 map of its target.
+takes six exemplar slots and flags the scale-0 map of its target. The rows of a map cut short by TLAST
+(section 3.1) are taken in the same way.
+
+The phases of a phantom map release its slots as those of any map do (section 3.2). A phantom third
+map therefore frees the exemplar slots of its target, phase u freeing the slot of row u. For example,
+an exemplar A in slots 0 to 5 whose scale-2 map is missing is closed by the next exemplar B, which takes
+slots 6 to 9 for its rows 0 to 3. With ten slots of ten in use, B's row 4 waits until phase 0 of A's
+phantom scale-2 map frees slot 0.
 
 4. Feeding the tiles
 ====================
@@ -399,7 +420,10 @@ The RTL carries the following assertions:
   (``a_feat_reset``), and ``m_res_tvalid`` is low in every cycle that follows one in which the
   post-processor's reset copy was low (``a_res_reset``),
 - in the loader, a beat never lands on an occupied entry, ``s_feat_tready`` is high exactly while an
-  entry is free once the loader is out of reset, and ``u_ebank`` never holds more than 10 rows,
+  entry is free once the loader is out of reset, a search write never meets a feeder read
+  (``a_search_port``), and ``u_ebank`` never holds more than 10 rows,
+- in the register file, no access is performed while the core's reset status is set
+  (``a_access_reset``),
 - in the tile, the chunk buffer never overflows, and the next slice is full whenever ``ctl_load``
   arrives,
 - in the post-processor (simulation only), maps arrive whole and in scale order, every interior peak has
@@ -712,15 +736,21 @@ listed in the following table.
 =====================  =======================================================================
 Run                    Content
 =====================  =======================================================================
-``+test=workload``     continuous stream of at least three targets, map period figure
+``+test=workload``     continuous stream of at least three targets, map period figure, and
+                       loader writes deferred by feeder reads, seen at the port
 ``+test=gaps``         random input gaps, output backpressure and pauses on every cycle
                        position, and the input stopped after row 10 of a scale-0 map that
                        follows a drain
-``+test=errors``       early, late and missing TLAST, wrong kind, wrong track, missing maps
+``+test=errors``       maps cut short by TLAST (an exemplar, a search map, a map one beat
+                       short), a map one beat long, a missing TLAST followed by a map, wrong
+                       kind, wrong track, missing maps, and a full exemplar ring behind a
+                       phantom third map, with good targets between them
 ``+test=resets``       each reset alone in mid-traffic and during an access, a 4-cycle core
                        reset, beats offered during a core reset and in the first cycles after
-                       it, an access in the first cycle after each reset
+                       it, an access in the first cycle after each reset, writes around
+                       one-cycle core resets, and a map resumed after a core reset
 ``+test=config``       register writes during the third drain under pause and backpressure
-``+test=extremes``     the fixed cases of tests/cases
+``+test=extremes``     the fixed cases of tests/cases, and a pause while the feed waits for
+                       its row
 ``+test=regs``         register access, strobes, read-only and unmapped addresses
 =====================  =======================================================================

@@ -369,35 +369,60 @@ class StreamResult:
     maps_computed: int
     flagged_maps: int
     pending_beats: int
+    dropped_beats: int = 0
 
 
 class Loader:
-    """Frames maps by beat count and assembles targets as the loader does."""
+    """Frames maps and assembles targets as the loader does.
+
+    A map ends at its TLAST beat or at its beat count, whichever comes first.
+    A map cut short by TLAST is flagged, and its missing beats count as
+    written. A map that reaches its count without TLAST is flagged, and the
+    beats that follow are dropped up to and including the next TLAST.
+    """
 
     def __init__(self):
         self.targets = []
+        self.dropped = 0
+        self.reset()
+
+    def reset(self):
+        """Core reset: the open map and target are lost, and the next beat
+        is taken as the first beat of a map at position E."""
         self.current = None
         self.beats = []
         self.kind = None
         self.track = None
         self.flags = set()
+        self.discarding = False
 
     def push(self, beat):
         tdata, tuser, tlast = beat if isinstance(beat, tuple) else (beat.tdata, beat.tuser, beat.tlast)
+        if self.discarding:
+            self.dropped += 1
+            self.discarding = not tlast
+            return
         if not self.beats:
             self.kind = tuser & 0x3
             self.track = tuser >> 2 & 0x7F
             self.flags = set()
         self.beats.append(tdata_int(tdata))
         length = EXEMPLAR_BEATS if self.kind == KIND_EXEMPLAR else SEARCH_BEATS
-        if int(tlast) != int(len(self.beats) == length):
-            self.flags.add("tlast")
         if len(self.beats) == length:
+            if not tlast:
+                self.flags.add("tlast")
+                self.discarding = True
+            self.close_map()
+        elif tlast:
+            self.flags.add("tlast")
             self.close_map()
 
     def close_map(self):
         size = EXEMPLAR_SIZE if self.kind == KIND_EXEMPLAR else SEARCH_SIZE
-        values = unpack_map(self.beats, size)
+        length = EXEMPLAR_BEATS if self.kind == KIND_EXEMPLAR else SEARCH_BEATS
+        # The rows of a cut map keep what their slots held. The map is
+        # flagged, so zeros stand in for the missing beats.
+        values = unpack_map(self.beats + [0] * (length - len(self.beats)), size)
         self.beats = []
 
         if self.kind == KIND_EXEMPLAR:
@@ -429,11 +454,18 @@ class Loader:
         self.current = None
 
 
+CORE_RESET = "core reset"
+
+
 def run_stream(beats, config=None, correlator=correlate):
-    """Records of a beat stream. config is one Config or one per target."""
+    """Records of a beat stream. config is one Config or one per target.
+    CORE_RESET in the stream stands for a core reset between two beats."""
     loader = Loader()
     for beat in beats:
-        loader.push(beat)
+        if beat is CORE_RESET:
+            loader.reset()
+        else:
+            loader.push(beat)
 
     records = []
     zero_exemplar = np.zeros((EXEMPLAR_SIZE, EXEMPLAR_SIZE, CHANNELS), dtype=np.int64)
@@ -455,7 +487,7 @@ def run_stream(beats, config=None, correlator=correlate):
 
     flagged = sum(1 for target in loader.targets for item in target.maps if item.flags)
     pending = len(loader.beats)
-    return StreamResult(loader.targets, records, 3 * len(loader.targets), flagged, pending)
+    return StreamResult(loader.targets, records, 3 * len(loader.targets), flagged, pending, loader.dropped)
 
 
 def checked_correlate(exemplar, search):
@@ -628,6 +660,17 @@ def check_layout(checker):
     checker.expect(flagged.care == 0xFFFC_0000_0000_0000, f"flagged care mask {flagged.care:016x}")
 
 
+def cut(beats, count):
+    """The first count beats of a map, with TLAST on the last of them."""
+    return with_tlast(beats[:count], count - 1, 1)
+
+
+def lengthened(beats):
+    """A map one beat long: TLAST moves to an extra beat after the last."""
+    last = beats[-1]
+    return with_tlast(beats, -1, 0) + [Beat(0, last.tuser, 1)]
+
+
 def check_stream(checker):
     good = [zero_map_beats(3, 0x11)] + [zero_map_beats(k, 0x11) for k in range(3)]
     target = stream_of(*good)
@@ -635,40 +678,64 @@ def check_stream(checker):
     scales = [zero_map_beats(k, 0x22) for k in range(3)]
     next_target = stream_of(exemplar, *scales)
 
-    # name, beats, flags of the records, tracks of the records
+    # name, beats, flags of the records, tracks of the records, dropped beats
     scenarios = [
-        ("good targets", target + next_target, [0, 0], [0x11, 0x22]),
+        ("good targets", target + next_target, [0, 0], [0x11, 0x22], 0),
+        ("early TLAST in the exemplar", stream_of(cut(good[0], 51), *good[1:]) + next_target,
+         [1, 0], [0x11, 0x22], 0),
+        ("early TLAST in a search map", stream_of(good[0], good[1], cut(good[2], 701), good[3]) + next_target,
+         [1, 0], [0x11, 0x22], 0),
+        ("a map one beat short", stream_of(good[0], good[1], good[2], cut(good[3], SEARCH_BEATS - 1))
+         + next_target, [1, 0], [0x11, 0x22], 0),
+        ("TLAST on a map's first beat", stream_of(good[0], cut(good[1], 1), good[2], good[3]) + next_target,
+         [1, 0], [0x11, 0x22], 0),
+        ("a map one beat long", stream_of(good[0], good[1], lengthened(good[2]), good[3]) + next_target,
+         [1, 0], [0x11, 0x22], 1),
+        ("a map one beat long across targets",
+         stream_of(good[0], good[1], good[2], lengthened(good[3])) + next_target,
+         [1, 0], [0x11, 0x22], 1),
+        # scale 1 is dropped, so scale 2 takes S1 with the wrong kind and a phantom closes the target
         ("missing TLAST", stream_of(good[0], with_tlast(good[1], -1, 0), good[2], good[3]) + next_target,
-         [1, 0], [0x11, 0x22]),
-        ("early TLAST", stream_of(good[0], good[1], with_tlast(good[2], 99, 1), good[3]) + next_target,
-         [1, 0], [0x11, 0x22]),
-        ("late TLAST across targets",
-         stream_of(good[0], good[1], good[2], with_tlast(good[3], -1, 0), with_tlast(exemplar, 0, 1), *scales),
-         [1, 1], [0x11, 0x22]),
+         [1, 0], [0x11, 0x22], SEARCH_BEATS),
         ("wrong kind", stream_of(good[0], good[1], zero_map_beats(2, 0x11), zero_map_beats(1, 0x11)) + next_target,
-         [1, 0], [0x11, 0x22]),
+         [1, 0], [0x11, 0x22], 0),
         ("wrong track", stream_of(good[0], good[1], good[2], zero_map_beats(2, 0x33)) + next_target,
-         [1, 0], [0x11, 0x22]),
-        ("missing exemplar", stream_of(*good[1:]) + next_target, [1, 0], [0x11, 0x22]),
+         [1, 0], [0x11, 0x22], 0),
+        ("missing exemplar", stream_of(*good[1:]) + next_target, [1, 0], [0x11, 0x22], 0),
         ("missing exemplar, scale 1 first", stream_of(zero_map_beats(1, 0x44), good[2], good[3]) + next_target,
-         [1, 0], [0x44, 0x22]),
-        ("exemplar inside a target", stream_of(good[0], good[1]) + next_target, [1, 0], [0x11, 0x22]),
-        ("scale 2 missing", stream_of(good[0], good[1], good[2]) + next_target, [1, 0], [0x11, 0x22]),
-        ("scale after a whole target", target + stream_of(*scales), [0, 1], [0x11, 0x22]),
+         [1, 0], [0x44, 0x22], 0),
+        ("exemplar inside a target", stream_of(good[0], good[1]) + next_target, [1, 0], [0x11, 0x22], 0),
+        ("scale 2 missing", stream_of(good[0], good[1], good[2]) + next_target, [1, 0], [0x11, 0x22], 0),
+        ("scale after a whole target", target + stream_of(*scales), [0, 1], [0x11, 0x22], 0),
+        # a core reset 1,000 beats into scale 0, then the source sends the other 764 beats
+        ("resumed after a core reset",
+         stream_of(good[0], good[1][:1000]) + [CORE_RESET] + good[1][1000:] + next_target,
+         [1, 0], [0x11, 0x22], 0),
+        ("resumed after a core reset, read as an exemplar",
+         stream_of(good[0], good[1][:1000]) + [CORE_RESET]
+         + [Beat(good[1][1000].tdata, tuser_of(3, 0x55), 0)] + good[1][1001:] + next_target,
+         [1, 0], [0x55, 0x22], SEARCH_BEATS - 1000 - EXEMPLAR_BEATS),
     ]
-    for name, beats, flags, tracks in scenarios:
+    for name, beats, flags, tracks, dropped in scenarios:
         result = run_stream(beats)
         got_flags = [record.error for record in result.records]
         got_tracks = [record.track for record in result.records]
         checker.expect(got_flags == flags and got_tracks == tracks and result.maps_computed == 6
-                       and not result.pending_beats,
+                       and not result.pending_beats and result.dropped_beats == dropped,
                        f"{name}: flags {got_flags}, tracks {[hex(t) for t in got_tracks]}, "
-                       f"maps {result.maps_computed}, pending {result.pending_beats}")
+                       f"maps {result.maps_computed}, pending {result.pending_beats}, "
+                       f"dropped {result.dropped_beats}")
 
-    # a late TLAST inside one target flags both maps
-    result = run_stream(stream_of(good[0], with_tlast(good[1], -1, 0), with_tlast(good[2], 0, 1), good[3]))
+    # a TLAST one beat late flags only its own map
+    result = run_stream(stream_of(good[0], lengthened(good[1]), good[2], good[3]))
     flags = [bool(item.flags) for item in result.targets[0].maps]
-    checker.expect(flags == [False, True, True, False], f"late TLAST inside a target flags maps {flags}")
+    checker.expect(flags == [False, True, False, False], f"late TLAST inside a target flags maps {flags}")
+
+    # a cut map keeps its beats in place, the missing ones counted as written
+    result = run_stream(stream_of(good[0], cut(good[1], 701), good[2], good[3]))
+    maps = result.targets[0].maps
+    checker.expect(len(maps) == 4 and maps[1].flags == {"tlast"} and not maps[2].flags,
+                   "a cut map is not followed by a map at its own position")
 
     # an unfinished target gives no record yet
     result = run_stream(stream_of(good[0], good[1]) + good[2][:10])
