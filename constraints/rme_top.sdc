@@ -117,6 +117,14 @@ set_input_delay  {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside -max [expr {0.4 * $pclk_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 
+# In the functional mode scan_out carries the last flop of each chain, a value
+# that the RTL ties to 0 and that nothing outside may read (Winkle-RME interface,
+# section 2.1). The path from a tile's last flop to the north edge is not timed
+# there; shift mode times it at 10 ns.
+if {$timing_mode eq "func"} {
+    set_false_path -to [concat $test_out [get_ports {scan_out[8]}]]
+}
+
 # scan_en, scan_in and scan_out change only while the 10 ns shift clocks run,
 # and the sign-off modes hold scan_en by case analysis. The flow leaves them
 # free so that the shift paths are repaired for hold, and bounds their setup by
