@@ -73,11 +73,22 @@ set_dont_use   [get_lib_cells HB*xp67_ASAP7_75t_SL]
 # Inputs are repaired for hold with their earliest arrival brought forward by
 # the block's input margin, against the reference register that the
 # constraints' own helper picks, and the constraints are read again afterwards.
-set_input_delay {*}[at_mean_arrival $route_input_clock] -min -$route_input_hold_margin \
-    [all_inputs -no_clocks]
+set route_inputs [all_inputs -no_clocks]
+if {[info exists route_input_ports]} {
+    set route_inputs [get_ports $route_input_ports]
+}
+set_input_delay {*}[at_mean_arrival $route_input_clock] -min -$route_input_hold_margin $route_inputs
 
+# Electrical repair runs only where the routed estimate breaks a limit. At the
+# top, with nothing to repair, it ran for over ten minutes without finishing
+# its first pass.
 global_route -start_incremental
-repair_design
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+if {[string trim $electrical] ne ""} {
+    repair_design
+} else {
+    puts "route: no slew, capacitance or fanout violation at global route"
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
@@ -97,7 +108,10 @@ write_guides $flow_build/6_global.guide
 # Detailed routing starts only from a routing without overflow and with setup
 # within the limit. The router stops only where no track is left, so edges
 # over the adjusted capacity are counted from its report.
-if {$overflow > 0} {
+if {![info exists route_overflow_limit]} {
+    set route_overflow_limit 0
+}
+if {$overflow > $route_overflow_limit} {
     error "route: $overflow gcell edges over capacity at global route, see $congestion_report"
 }
 set setup_wns [worst_slack -max]

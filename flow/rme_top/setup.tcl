@@ -35,7 +35,10 @@ set tap_distance    25
 set sram_master     fakeram7_256x256
 set feeder_channel  15.0
 set pair_gap        15.0
-set bank_row_gap    10.0
+# The gap between the two SRAM rows holds stage B of the middle columns and the
+# bank block's east-west wires. At 10 um its M2, M4 and M6 overflowed on 31
+# gcell edges at global route, so it is 20 um.
+set bank_row_gap    20.0
 set sram_halo       2.0
 
 # SRAMs by instance name (backslashes removed): the exemplar bank and search
