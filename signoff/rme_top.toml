@@ -19,6 +19,14 @@ lef  = "build/rme_tile/views/rme_tile.lef"
 gds  = "build/rme_tile/final/final.gds"
 lib  = { slow = "build/rme_tile/views/rme_tile_slow.lib", typical = "build/rme_tile/views/rme_tile_typical.lib", fast = "build/rme_tile/views/rme_tile_fast.lib" }
 
+# Supply feed points on the M9 straps, one a bump site for each rail. The
+# SoC's bump pitch is not given; 80 um for each rail is assumed, with the VSS
+# sites half a pitch off the VDD ones.
+[power]
+# Written by scripts/bump_sources.py from build/rme_top/final/final.def, pitch 80 um
+sources.VDD = [["M9", 48.680, 40.000], ["M9", 48.680, 120.000], ["M9", 48.680, 200.000], ["M9", 48.680, 280.000], ["M9", 128.680, 40.000], ["M9", 128.680, 120.000], ["M9", 128.680, 200.000], ["M9", 128.680, 280.000], ["M9", 208.680, 40.000], ["M9", 208.680, 120.000], ["M9", 208.680, 200.000], ["M9", 208.680, 280.000], ["M9", 288.680, 40.000], ["M9", 288.680, 120.000], ["M9", 288.680, 200.000], ["M9", 288.680, 280.000], ["M9", 368.680, 40.000], ["M9", 368.680, 120.000], ["M9", 368.680, 200.000], ["M9", 368.680, 280.000], ["M9", 448.680, 40.000], ["M9", 448.680, 120.000], ["M9", 448.680, 200.000], ["M9", 448.680, 280.000]]
+sources.VSS = [["M9", 86.080, 80.000], ["M9", 86.080, 160.000], ["M9", 86.080, 240.000], ["M9", 86.080, 320.000], ["M9", 166.080, 80.000], ["M9", 166.080, 160.000], ["M9", 166.080, 240.000], ["M9", 166.080, 320.000], ["M9", 246.080, 80.000], ["M9", 246.080, 160.000], ["M9", 246.080, 240.000], ["M9", 246.080, 320.000], ["M9", 326.080, 80.000], ["M9", 326.080, 160.000], ["M9", 326.080, 240.000], ["M9", 326.080, 320.000], ["M9", 406.080, 80.000], ["M9", 406.080, 160.000], ["M9", 406.080, 240.000], ["M9", 406.080, 320.000], ["M9", 486.080, 80.000], ["M9", 486.080, 160.000], ["M9", 486.080, 240.000], ["M9", 486.080, 320.000]]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/rme_top.sdc"]
