@@ -251,10 +251,10 @@ scan-shift: scan-shift-tile scan-shift-top
 # ==============================================================================
 # Setup and hold of the final top with the tile's netlist and parasitics in
 # every tile, one corner a session, and the spread of clk at every register
-# and SRAM, flat and in the tile alone. They run in OpenROAD's own timer, the
-# one that sign-off uses (tools/README.rst says why). FLAT_BREAK=clock (or spef
+# and SRAM, flat and in the tile alone. They run in OpenSTA, the timer under
+# OpenROAD and the sign-off command (tools/README.rst says why). FLAT_BREAK=clock (or spef
 # for the timing) breaks the input on purpose, so the check must fail.
-TIMER        ?= openroad
+TIMER        ?= sta
 timer         = $(TIMER) -no_splash -exit $(1) > $(2) 2>&1
 FLAT_DIR     := $(BUILD)/flat
 FLAT_CORNERS ?= slow fast

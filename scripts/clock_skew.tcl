@@ -53,12 +53,11 @@ foreach netlist $netlists {
 # ------------------------------------------------------------------------------
 # Netlists and parasitics
 # ------------------------------------------------------------------------------
-read_kit_lef [list $kit_lef_dir/fakeram7_256x256.lef]
 read_kit_liberty $corner [dict create $corner [list $kit_lib_dir/fakeram7_256x256.lib]]
 foreach netlist $netlists {
     read_verilog $netlist
 }
-tee -variable messages [list link_design -hier $level]
+with_output_to_variable messages [list link_design $level]
 
 # A connection that names no port, or a net that nothing drives, leaves a path
 # out of the timing.
@@ -97,7 +96,7 @@ foreach {path spef} $spefs {
 # ------------------------------------------------------------------------------
 set ::SIGNOFF_MODE     func
 set ::clock_tree_built 1
-tee -variable messages [list read_sdc constraints/$level.sdc]
+with_output_to_variable messages [list read_sdc constraints/$level.sdc]
 set sdc_warnings {}
 foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages] {
     if {![regexp {parasitics|\.spef} $line]} { lappend sdc_warnings $line }

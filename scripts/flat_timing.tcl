@@ -52,11 +52,10 @@ foreach netlist [list $tile_netlist $top_netlist] {
 # ------------------------------------------------------------------------------
 # The tile is linked from its netlist, never from its Liberty view, so that the
 # paths inside it are timed cell by cell.
-read_kit_lef [list $kit_lef_dir/fakeram7_256x256.lef]
 read_kit_liberty $corner [dict create $corner [list $kit_lib_dir/fakeram7_256x256.lib]]
 read_verilog $tile_netlist
 read_verilog $top_netlist
-tee -variable messages {link_design -hier rme_top}
+with_output_to_variable messages {link_design rme_top}
 
 # A connection that names no port, or a net that nothing drives, leaves a path
 # out of the timing.
@@ -103,7 +102,7 @@ foreach tile $tiles {
 # the annotation count below judges them.
 set ::SIGNOFF_MODE    func
 set ::clock_tree_built 1
-tee -variable messages [list read_sdc constraints/rme_top.sdc]
+with_output_to_variable messages [list read_sdc constraints/rme_top.sdc]
 set sdc_warnings {}
 foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages] {
     if {![regexp {parasitics|\.spef} $line]} { lappend sdc_warnings $line }
