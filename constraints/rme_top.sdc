@@ -125,6 +125,13 @@ if {$timing_mode eq "func"} {
     set_false_path -to [concat $test_out [get_ports {scan_out[8]}]]
 }
 
+# Likewise scan_in reaches only the scan inputs of each chain's first flops,
+# which take no data while scan_en is 0. Sign-off found the path from the north
+# edge to a first flop at the post-processor 327 ps over the functional budget.
+if {$timing_mode eq "func"} {
+    set_false_path -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+}
+
 # scan_en, scan_in and scan_out change only while the 10 ns shift clocks run,
 # and the sign-off modes hold scan_en by case analysis. The flow leaves them
 # free so that the shift paths are repaired for hold, and bounds their setup by
