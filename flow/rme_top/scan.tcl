@@ -1,10 +1,12 @@
 # ==============================================================================
 # scan.tcl -- rme_top scan chains
 # ==============================================================================
-# Chain k (0 to 7) runs from scan_in[k] through a segment of the top's clk flops
-# into u_tile<k>, whose two chains the RTL joins and leads to scan_out[k]. The
-# clk flops are divided by place, one segment beside each tile. Chain 8 holds
-# the pclk flops, from scan_in[8] to scan_out[8].
+# Chain k (0 to 7) runs from scan_in[k] through the two chains of u_tile<k>,
+# which the RTL joins, and then through a segment of the top's clk flops to
+# scan_out[k]. The segment follows the tile, so every tile pin keeps the net
+# that the RTL gives it, which the equivalence check compares. The clk flops
+# are divided by place, one segment beside each tile. Chain 8 holds the pclk
+# flops, from scan_in[8] to scan_out[8].
 
 set domains {}
 foreach inst [scan_flops] {
@@ -18,14 +20,15 @@ if {[dict size $domains] != 2} {
 }
 
 # Segments by column (west first), then north for u_tile<c> and south for
-# u_tile<c+4>. Each ends at its tile's scan input.
+# u_tile<c+4>. Each starts at its tile's last scan output.
 set column 0
 foreach column_flops [split_by_place [dict get $domains clk] 4 x] {
     lassign [split_by_place $column_flops 2 y] south north
     foreach tile [list $column [expr {$column + 4}]] flops [list $north $south] {
-        set end [term_location pin u_tile$tile {scan_in[0]}]
-        stitch_chain $tile [port_net "scan_in\[$tile\]"] [lreverse [serpentine $flops $scan_strip_um $end]] \
-            [list pin u_tile$tile {scan_in[0]}] $sync_first_stage
+        set start [term_location pin u_tile$tile {scan_out[1]}]
+        set source [[[[ord::get_db_block] findInst u_tile$tile] findITerm {scan_out[1]}] getNet]
+        stitch_chain $tile $source [serpentine $flops $scan_strip_um $start] \
+            [list port "scan_out\[$tile\]"] $sync_first_stage
     }
     incr column
 }
