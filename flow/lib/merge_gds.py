@@ -52,6 +52,41 @@ for path in globals().get("blocks", "").split():
     layout.read(path, block_options)
 
 # ------------------------------------------------------------------------------
+# Flipped blocks
+# ------------------------------------------------------------------------------
+# The DEF reader places a block, which it draws as an empty foreign cell, with
+# its flip taken about the DEF's point, so an FS or MY copy lands beside its
+# place, off the die. Each such instance is moved by the block's LEF size, so
+# that its lower-left corner lies on the DEF's point again.
+sizes = {}
+for path in lefs.split():
+    with open(path) as handle:
+        name = None
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["CLASS"] and name and words[1] != "BLOCK":
+                sizes.pop(name, None)
+                name = None
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+
+moved = 0
+for instance in top_cell.each_inst():
+    size = sizes.get(instance.cell.name)
+    if size is None:
+        continue
+    trans = instance.dcplx_trans
+    turn = pya.DCplxTrans(trans.mag, trans.angle, trans.is_mirror(), 0, 0)
+    corner = (turn * pya.DBox(0, 0, size[0], size[1])).p1
+    if corner.x != 0 or corner.y != 0:
+        instance.dcplx_trans = pya.DCplxTrans(trans.mag, trans.angle, trans.is_mirror(),
+                                              trans.disp.x - corner.x, trans.disp.y - corner.y)
+        moved += 1
+print(f"gds: {moved} flipped blocks moved onto their DEF places")
+
+# ------------------------------------------------------------------------------
 # Top cell only
 # ------------------------------------------------------------------------------
 merged = pya.Layout()
