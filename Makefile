@@ -309,6 +309,39 @@ reset-states: reset-states-rtl reset-states-top
 .PHONY: reset-states reset-states-rtl reset-states-top
 
 # ==============================================================================
+# Sign-off
+# ==============================================================================
+# `make signoff` builds both levels to their merged GDS, runs the sign-off
+# command's whole run on the tile and then on the top (whose levels check needs
+# the tile's), and the project's own checks on the final layouts. It goes on
+# past a failed step and ends with "N passed, M failed".
+SIGNOFF         ?= signoff
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_OPTIONS ?=
+OWN_CHECKS      := flat-timing clock-skew reset-states scan-shift
+SIGNOFF_LOGS    := $(BUILD)/signoff-logs
+
+signoff: $(foreach level,rme_tile rme_top,$(BUILD)/$(level)/final/final.gds) views-tile
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; failed=0; \
+	for level in rme_tile rme_top; do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	    tail -n 1 $(SIGNOFF_LOGS)/$$level.log; \
+	    if grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$$level.log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for check in $(OWN_CHECKS) check-floorplan; do \
+	    if $(MAKE) --no-print-directory $$check CHECK_STAGE=final/final SCAN_STAGE=final/final \
+	            > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	        echo "$$check: passed"; passed=$$((passed + 1)); \
+	    else \
+	        echo "$$check: FAILED, see $(SIGNOFF_LOGS)/$$check.log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: signoff
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 # `make ci` runs every step below in turn, goes on past a failed one and ends
@@ -472,6 +505,12 @@ help:
 	@echo "check-floorplan    floorplan and scan rules on the placed levels"
 	@echo "route-tile         global and detailed routing of rme_tile"
 	@echo "final-tile         fill, final database and merged GDS of rme_tile"
+	@echo "route-top          global and detailed routing of rme_top"
+	@echo "final-top          fill, final database and the GDS of rme_top with its tiles"
+	@echo "signoff            both levels to GDS, both whole sign-off runs and the own checks"
+	@echo "flat-timing        setup and hold of the final top with its tiles linked flat"
+	@echo "clock-skew         core-domain clock skew, flat and in the tile alone"
+	@echo "reset-states       four-state simulation through reset, RTL and netlists"
 	@echo "scan-shift         shift simulation of the placed levels' scan chains (-tile, -top)"
 	@echo "readme-pictures    pictures of both placed levels into doc/images"
 	@echo "tool-versions      versions of the tools in use"

@@ -110,12 +110,18 @@ two registers (section 3.3). The budgets then leave the time given in Winkle-RME
      - ``clk``
      - Fabric's ready. Its load is the read side of the record FIFO, within the 417 ps that the budget
        leaves.
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``
+   * - ``apb_psel``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``
      - in
-     - 1, 1, 1, 12, 32, 4
+     - 1, 1, 12, 32, 4
      - ``pclk``
      - APB requester. Their load is the bridge, which holds address, data, strobe and direction in its
        own registers for the whole crossing.
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``pclk``
+     - Not read. The bridge starts an access on ``apb_psel`` alone, and its earliest answer comes two
+       ``pclk`` edges later, in the access phase.
    * - ``apb_pprot``
      - in
      - 3
@@ -147,7 +153,8 @@ Port               Dir  Width  Driver and load
                                synchronously
 ``scan_en``        in   1      the top's scan enable tree
 ``scan_in``        in   2      bit 0 from ``scan_in[k]`` of the top, bit 1 from ``scan_out[0]``
-``scan_out``       out  2      bit 0 back into ``scan_in[1]``, bit 1 to ``scan_out[k]`` of the top
+``scan_out``       out  2      bit 0 back into ``scan_in[1]``, bit 1 through a top segment to
+                               ``scan_out[k]``
 ``ctl_hold``       in   1      depth-2 copy (!adv), sampled into ``hold_q`` on every edge, which
                                resets to 1
 ``op_data``        in   8      spine stage B, the step's exemplar operand (signed INT8)

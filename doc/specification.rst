@@ -610,9 +610,11 @@ keeps its map tag and feeder controls short. The west strips hold only spine rep
 
 The bank block lies at the centre of the spine. The search SRAMs (33.25 x 84 um each, with all pins on one
 long side) stand in two rows of four in facing pairs (MY and R0), with the feeder logic in the channels
-between the pin edges, and ``u_ebank`` with the exemplar reader at the west end. The two rows are 168 um
-tall, which leaves 61 um of the spine for the feed buses and the spine registers above and below them.
-The channel widths come from the top's floorplan run. The feed buses run east and west on M4 and M6 and
+between the pin edges, and ``u_ebank`` with the exemplar reader at the west end. The two rows stand
+20 um apart and are 188 um tall together, which leaves 41 um of the spine for the feed buses and the
+spine registers above and below them. The gap between the rows holds stage B of the two middle columns
+and the repeaters of the wires that cross the bank block. At 10 um it overflowed at global routing
+(run R3). The channel widths come from the top's floorplan run. The feed buses run east and west on M4 and M6 and
 drop to the tile pins on M5 and M7.
 
 Operand and advance stage A sits at the bank block and stage B by each pair of facing tiles. With the bank
@@ -627,8 +629,12 @@ away, and stage B reaches the farthest tile pin within half the spine height and
 The top routes signals on M1 to M7. M8 and M9 carry a power mesh over the whole die, the keep-out
 included, and nothing else crosses the keep-out. The 3 % IR-drop limit is divided between the levels,
 since their drops add. The tile gets 1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV), measured from
-feed points on M9 at the SoC's bump pitch. Each SRAM is modelled at 4 mW, 36 mW for the nine. The drops
-come from the sign-off run of each level, and they are estimates since they rest on that SRAM model.
+feed points on M9 at the SoC's bump pitch. The requirements give no pitch, so the top's sign-off run
+takes one feed point for each rail every 80 um in both directions, on the strap nearest the bump site,
+with the VSS sites half a pitch off the VDD ones (``scripts/bump_sources.py``). The tile is fed over its
+M6 supply pins. Each SRAM is modelled at 4 mW, 36 mW for the nine. The drops come from the sign-off run
+of each level, and they are estimates since they rest on that SRAM model. The split holds the sum of
+the two levels' drops within 3 %, so each level's own limit in its sign-off run is the check of it.
 
 9. Clocks, resets and test
 ==========================
@@ -652,9 +658,16 @@ register, for the byte select and the wire. Each spine hop is one cycle over at 
 accumulate loop is one 32-bit adder between two registers. LVT is the default flavour, and SLVT, at most
 28 % of the cells at each level, is kept for the accumulate loop and the spine hops.
 
-The core-domain skew is at most 100 ps, measured flat across the top and the tiles. The tile's clock tree
-is built in its own run, and the top's tree balances the insertion delay that the tile's timing view
-gives. The skew, the slack and the SLVT share of each level come from its sign-off run. The port budgets leave the following times inside the block.
+The core-domain skew is at most 100 ps, measured flat across the top and the tiles as the spread of the
+late clock arrival over every register and SRAM clock pin (``scripts/clock_skew.tcl``). Both trees are
+built from leaf clusters and a balanced trunk, after every clock gate is swapped for one of four times
+the RTL's drive, since the smallest gate left its branch the latest of the tree. The tile's tree is
+built in its own run. The top's tree balances each tile's clock pin by the largest insertion that the
+tile's timing view gives, which put the tiles' registers about 40 ps ahead of the top's. The top's
+clock stage therefore adds delay cells on each tile pin until the pin's arrival plus the tile's mean
+register latency (187 ps at SS, from the tile's extracted run) meets the mean arrival of the top's
+registers, and one more on every leaf whose sinks all come more than 90 ps ahead of the latest
+register. The slack and the SLVT share of each level come from its sign-off run. The port budgets leave the following times inside the block.
 
 ====================  ========  ================  ===================================
 Interface             Clock     Input or output   Time left inside the block
@@ -717,8 +730,8 @@ given in Winkle-RME interface, section 6.2, with the behaviour of each reset alo
 Scan is full scan with every register replaced by a scan flip-flop. ASAP7's scan flip-flops have only an
 inverted output, so the chains invert, and the flow replaces the flip-flops after the floorplan and
 stitches them by placement. Each tile has two chains. Top chain k (0 to 7) runs from ``scan_in[k]``
-through a top segment and the two chains of ``u_tile<k>`` to ``scan_out[k]``. Chain 8 holds the ``pclk``
-domain. No chain ends on the first stage of a synchronizer. Every register group with an enable has a
+through the two chains of ``u_tile<k>`` and then a top segment to ``scan_out[k]``, so every tile pin
+keeps the net that the RTL gives it. Chain 8 holds the ``pclk`` domain. No chain ends on the first stage of a synchronizer. Every register group with an enable has a
 clock gate with a test enable (lanes, slice registers, feeder words and post-processor stages). The
 chain lengths come from the flow's stitching step and are checked by the scan shift simulation.
 

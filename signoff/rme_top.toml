@@ -43,6 +43,11 @@ from   = ["rst_n", "preset_n"]
 modes  = ["func"]
 reason = "each raw reset enters only its domain's two-flop synchronizer"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_pprot"]
+reason = "the bridge starts an access on PSEL alone and answers no earlier than the access phase, two pclk edges on; PPROT is ignored, since the block has no protection levels (Winkle-RME interface, section 2.1)"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
