@@ -311,12 +311,11 @@ module rme_regfile (
         rdata <= bus_write ? 32'd0 : read_value;
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            slverr <= 1'b0;
-        end else if (access) begin
-            slverr <= !mapped;
-        end
+    // The error bit, like the read data, has no reset. An access performed
+    // in the cycles before a core reset acts can still be completed by the
+    // bridge, which must then see its own outcome.
+    always @(posedge read_clk) begin
+        slverr <= !mapped;
     end
 
     assign bus_rdata = rdata;
