@@ -16,6 +16,11 @@ frames, release at the last read, and a two-entry loader buffer. These changes w
 way, which gave R11 to R14. The later registered reset copies and the drain rule by map position are
 reflected in the fixes and covers of R7, R11 and R12.
 
+Four later changes were reviewed in the same way, by a reviewer who had no part in them: the registered
+reset copies, the write-word register beside the bank block, the loader's place next to the bank block,
+and the framing of maps by TLAST or count (R15). That review gave R19, a fault that the reset copies did
+not cause but that shows at core reset entry, and found the four changes themselves sound.
+
 A second review of the plan worked four more cases through the design as built, which gave R15 to R18.
 Each was first shown by a directed test, an assertion or both on the RTL as it stood. R15 failed and
 was fixed in the loader, and it revises the framing that R5 chose. R16 to R18 passed as built, and
@@ -205,6 +210,17 @@ description lists were run in the simulator on the RTL as built, and all nine pa
        which a search beat from inside a row waits at the head of a full buffer, which only a
        feeder read can cause. It saw 2,725, each a fall of ``s_feat_tready``, with every record
        bit-exact (run). ``+test=extremes`` sees none while PAUSE holds the array (run).
+   * - R19
+     - An unmapped APB read whose access the core performed one or two cycles before a core reset
+       acted ended with PSLVERR low. The reset cleared the register file's error bit on the same edge
+       that raised the reset status, and the bridge, which still saw the status low, completed the
+       access with the cleared bit.
+     - low
+     - Fixed in the RTL. The error bit has no reset and loads only on an access, as the read data does,
+       so the bridge always takes the outcome of the access that the core performed.
+     - ``+test=resets`` with thirteen unmapped reads, each followed 8 to 20 clk cycles after PSEL by a
+       core reset, all of which must end with PSLVERR (run). The run fails on the former register file
+       at a lag of 13 cycles (run).
 
 The review of the changes found the following sound:
 
@@ -218,3 +234,10 @@ The review of the changes found the following sound:
 - the two-entry loader buffer, and the descriptor queue of four with at most three in use,
 - the worst slot occupancy, ``u_ebank`` with 10 slots of 10 in use during phases 0 and 1 of a target's
   third map.
+
+The review of the later changes worked, among other cases, every unit's view of reset entry and exit
+through the registered copies, grant-to-write ordering and slot reuse through the write-word register,
+the feature inputs' budget to the loader beside the bank block (+67 ps setup at SS on the routed top),
+and TLAST on a map's first beat and on the last beat of a row, exemplars cut short, a map cut short with
+the descriptor queue full, a drop across a core reset and back-to-back framing errors. It found these
+sound, with the rings, the descriptor queue and the stream position in step at every map boundary.

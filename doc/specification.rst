@@ -700,7 +700,9 @@ Signal                   From            To               Use
 
 Each raw reset goes only through ``rme_sync`` and is then used synchronously. Control registers reset.
 Wide datapath registers (products, accumulators, slices, words) have no reset, since they never reach an
-output before they are written.
+output before they are written. The register file's read data and error bit have no reset either. They
+load on every access, so an access that the core performs just before a core reset acts is answered
+with its own outcome.
 
 The synchronized core reset drives only one stage of registered copies in the spine, and every core
 register resets from the copy of its own unit, so each unit's reset net starts at a register of its
