@@ -43,6 +43,21 @@ from   = ["rst_n", "preset_n"]
 modes  = ["func"]
 reason = "each raw reset enters only its domain's two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_regfile.ack", "u_regfile.irq_line", "u_regfile.reset_status"]
+reason = "the APB handshake's request and acknowledge, the interrupt level and the core's stretched reset status, each through one rme_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.address", "u_apb_bridge.write_data", "u_apb_bridge.write", "u_apb_bridge.strobe"]
+reason = "held in pclk registers for the whole handshake; the core uses them only on an access, which follows from the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.rdata", "u_regfile.slverr"]
+reason = "held in core registers until the acknowledge falls; the bridge takes them only once it has seen the synchronised acknowledge"
+
 [[allow]]
 what   = "unread_input"
 names  = ["apb_penable", "apb_pprot"]
