@@ -79,16 +79,35 @@ if {[info exists route_input_ports]} {
 }
 set_input_delay {*}[at_mean_arrival $route_input_clock] -min -$route_input_hold_margin $route_inputs
 
-# Electrical repair runs only where the routed estimate breaks a limit. At the
-# top, with nothing to repair, it ran for over ten minutes without finishing
-# its first pass.
+# Each net that breaks a slew, capacitance or fanout limit on the routed
+# estimate gets a strong buffer beside its driver. repair_design did not end
+# its first pass at the top within ten minutes, with or without violations.
 global_route -start_incremental
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-if {[string trim $electrical] ne ""} {
-    repair_design
-} else {
-    puts "route: no slew, capacitance or fanout violation at global route"
+set broken_nets {}
+foreach line [split $electrical \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} { set pin [get_ports -quiet $pin_name] }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} { lappend broken_nets [get_full_name $net] }
+    }
 }
+set broken_nets [lsort -unique $broken_nets]
+foreach name $broken_nets {
+    set net [[ord::get_db_block] findNet $name]
+    set box ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set box [$term getBBox] }
+    }
+    if {$box eq ""} { set box [[lindex [$net getBTerms] 0] getBBox] }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -buffer_cell $route_repair_buffer -net [get_nets $name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name route_repair -net_name route_repair
+}
+puts "route: [llength $broken_nets] nets over an electrical limit buffered at their drivers"
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

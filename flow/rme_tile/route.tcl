@@ -23,6 +23,7 @@ set route_setup_margin      10
 set route_hold_margin       20
 set route_input_hold_margin 8
 set route_input_clock       clk
+set route_repair_buffer     BUFx8_ASAP7_75t_L
 
 # Detailed routing starts only within this setup miss (ps).
 set route_setup_limit     10
