@@ -256,15 +256,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 to M7, and the M8-M9 mesh whose straps are
 # the supply pins. V6 cuts are set 78 nm apart and V8 cuts 114 nm, or the
-# kit's spacing rules fail.
+# kit's spacing rules fail. The mesh straps are 2 um wide, the widest the
+# kit allows, every 8 um for each net: with 1.6 um straps every 40 um the
+# drop from the bump sites reached 11 % (run R3).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe  -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0
-add_pdn_stripe  -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch 40.0 -offset 5.0
-add_pdn_stripe  -grid top -layer M9 -width 1.6   -spacing 1.0   -pitch 40.0 -offset 5.0
+add_pdn_stripe  -grid top -layer M8 -width 2.0   -spacing 2.0   -pitch 8.0  -offset 2.0
+add_pdn_stripe  -grid top -layer M9 -width 2.0   -spacing 2.0   -pitch 8.0  -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -34,7 +34,9 @@ set tap_distance    25
 # edges, and u_ebank with the exemplar reader at the west end.
 set sram_master     fakeram7_256x256
 set feeder_channel  15.0
-set pair_gap        15.0
+# The gap between the two search pairs holds the loader and stage A. Its
+# corners with the row gap stayed over capacity at 15 um (run R3).
+set pair_gap        20.0
 # The gap between the two SRAM rows holds stage B of the middle columns and the
 # bank block's east-west wires. At 10 um its M2, M4 and M6 overflowed on 31
 # gcell edges at global route, so it is 20 um.
