@@ -28,17 +28,23 @@ def straps(def_text, net, layer):
     return found
 
 
-def points(rail_straps, pitch, x_offset, y_offset, die_width, die_height):
-    """One point a bump site, on the strap nearest to it."""
+def points(rail_straps, pitch, pad, step, x_offset, y_offset, die_width, die_height):
+    """Points on every strap under each bump's pad, a step apart along it."""
     result = []
     x = x_offset
     while x < die_width:
         y = y_offset
         while y < die_height:
-            candidates = [s for s in rail_straps if s[1] <= y <= s[2]]
-            if candidates:
-                strap = min(candidates, key=lambda s: abs(s[0] - x))
-                result.append((strap[0], y))
+            under = [s for s in rail_straps if abs(s[0] - x) <= pad / 2 and s[1] <= y <= s[2]]
+            if not under:
+                candidates = [s for s in rail_straps if s[1] <= y <= s[2]]
+                under = [min(candidates, key=lambda s: abs(s[0] - x))] if candidates else []
+            for strap in under:
+                count = int(pad // step)
+                for k in range(count + 1):
+                    along = y - pad / 2 + k * step if count else y
+                    if strap[1] <= along <= strap[2]:
+                        result.append((strap[0], round(along, 3)))
             y += pitch
         x += pitch
     return sorted(set(result))
@@ -49,6 +55,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--pitch", type=float, required=True, help="bump pitch of one rail, um")
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--pad", type=float, default=0.0, help="bump pad size, um; 0 gives one point")
+    parser.add_argument("--step", type=float, default=2.0, help="spacing of the points under a pad, um")
     arguments = parser.parse_args()
 
     with open(arguments.def_file) as handle:
@@ -59,12 +67,13 @@ def main():
     die_height = (int(die.group(4)) - int(die.group(2))) / units
 
     pitch = arguments.pitch
-    lines = [f"# Written by scripts/bump_sources.py from {arguments.def_file}, pitch {pitch:g} um"]
+    lines = [f"# Written by scripts/bump_sources.py from {arguments.def_file}, pitch {pitch:g} um, "
+             f"pad {arguments.pad:g} um, points {arguments.step:g} um apart"]
     for net, offset in (("VDD", pitch / 2), ("VSS", pitch)):
         rail = straps(text, net, arguments.layer)
         if not rail:
             sys.exit(f"bump_sources: no {arguments.layer} straps of {net}")
-        sites = points(rail, pitch, offset, offset, die_width, die_height)
+        sites = points(rail, pitch, arguments.pad, arguments.step, offset, offset, die_width, die_height)
         if not sites:
             sys.exit(f"bump_sources: no bump site of {net} lies on a strap")
         entries = ", ".join(f'["{arguments.layer}", {x:.3f}, {y:.3f}]' for x, y in sites)
