@@ -493,7 +493,14 @@ doc/images/%_place.png: $(BUILD)/%/4_place.odb flow/lib/picture.tcl
 	timeout 900 $(VIEWER) -no_splash -gui flow/lib/picture.tcl > $(BUILD)/$*/logs/readme_picture.log 2>&1
 	@test -s $@
 
-readme-pictures: doc/images/rme_top_place.png doc/images/rme_tile_place.png
+doc/images/%_final.png: $(BUILD)/%/final/final.odb flow/lib/picture.tcl
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	PICTURE_DEF=$(BUILD)/$*/final/final.def PICTURE=$(abspath $@) PICTURE_WIDTH=800 \
+	MACRO_LEFS="$(filter %.lef,$(MACROS_$*))" QT_QPA_PLATFORM=offscreen \
+	timeout 900 $(VIEWER) -no_splash -gui flow/lib/picture.tcl > $(BUILD)/$*/logs/readme_final_picture.log 2>&1
+	@test -s $@
+
+readme-pictures: $(foreach level,rme_top rme_tile,doc/images/$(level)_place.png doc/images/$(level)_final.png)
 
 # ------------------------------------------------------------------------------
 # Help
@@ -512,7 +519,7 @@ help:
 	@echo "clock-skew         core-domain clock skew, flat and in the tile alone"
 	@echo "reset-states       four-state simulation through reset, RTL and netlists"
 	@echo "scan-shift         shift simulation of the placed levels' scan chains (-tile, -top)"
-	@echo "readme-pictures    pictures of both placed levels into doc/images"
+	@echo "readme-pictures    pictures of both levels, placed and final, into doc/images"
 	@echo "tool-versions      versions of the tools in use"
 
 .PHONY: readme-pictures help

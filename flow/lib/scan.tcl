@@ -147,6 +147,11 @@ proc stitch_chain {label source flops sink {last_pattern ""}} {
     set old [$term getNet]
     if {$old ne "NULL"} {
         $term disconnect
+        # A net that keeps the name of the port it no longer reaches would
+        # merge with the port's own net in a written netlist.
+        if {$kind eq "port" && [$old getName] eq $name} {
+            $old rename "scan_link_$label"
+        }
         remove_dead_driver $old
     }
     $term connect $net
