@@ -116,12 +116,20 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 }
 set excused 0
 foreach line [split $annotation \n] {
+    # The pins of a driver's net that lack parasitics follow it, indented
+    # further; only the drivers are judged.
+    if {[string match "  *" $line]} continue
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set driver [get_ports -quiet $name]
     if {![llength $driver]} { set driver [get_pins -quiet $name] }
     if {![llength $driver]} continue
-    set net [get_nets -quiet -of_objects $driver]
+    # A port's net carries the port's name; the timer takes no port here.
+    if {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        set net [get_nets -quiet -of_objects $driver]
+    }
     set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
     set tie [expr {[llength [get_pins -quiet $name]] && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]}]
     if {![llength $loads] || $tie} { incr excused }

@@ -132,6 +132,9 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 set excused 0
 set missing {}
 foreach line [split $annotation \n] {
+    # The pins of a driver's net that lack parasitics follow it, indented
+    # further; only the drivers are judged.
+    if {[string match "  *" $line]} continue
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set driver [get_ports -quiet $name]
@@ -140,7 +143,12 @@ foreach line [split $annotation \n] {
         lappend missing $name
         continue
     }
-    set net [get_nets -quiet -of_objects $driver]
+    # A port's net carries the port's name; the timer takes no port here.
+    if {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        set net [get_nets -quiet -of_objects $driver]
+    }
     set loads {}
     if {[llength $net]} {
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
