@@ -59,6 +59,13 @@ scheme = "qualified"
 from   = ["u_regfile.rdata", "u_regfile.slverr"]
 reason = "held in core registers until the acknowledge falls; the bridge takes them only once it has seen the synchronised acknowledge"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+modes  = ["func"]
+reason = "in the functional mode scan_in reaches only the scan input of each tile's first chain, whose flops take no data while scan_en is 0; the path is false there and timed in shift mode"
+
 [[allow]]
 what   = "unread_input"
 names  = ["apb_penable", "apb_pprot"]
