@@ -604,8 +604,9 @@ post-processor and the register file sit at the east end of the spine by the res
 
 The plan put the loader in the west strips by the feature pins. Placement (run F2) showed its write data
 and feeder addresses crossing up to 370 um of the die to the SRAM pins, 122 ps short of the period. The
-loader therefore sits in the gap between the two search-SRAM pairs, around stage A, and the feature inputs
-use their 506 ps to cross from the west edge. The sequencer sits 12 um east of the bank block, which
+loader therefore sits in the 20 um gap between the two search-SRAM pairs, around stage A, and the
+feature inputs use their 506 ps to cross from the west edge, which the routed top meets (run R3).
+At 15 um the corners of that gap with the gap between the SRAM rows overflowed at global routing. The sequencer sits 12 um east of the bank block, which
 keeps its map tag and feeder controls short. The west strips hold only spine repeaters.
 
 The bank block lies at the centre of the spine. The search SRAMs (33.25 x 84 um each, with all pins on one

@@ -7,8 +7,10 @@ table lists every run with the stage it reached. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
 uncertainty; before the clock tree the clocks are ideal and hold is shown
 only for reference. Overflow and DRC count are empty until a run reaches
-global and detailed routing. R1's timing is the sign-off command's, on
-extracted parasitics (setup at SS, hold at FF).
+global and detailed routing. The timing of R1 to R3 is the sign-off
+command's, on extracted parasitics (setup at SS, hold at FF); the overflow is
+the number of gcell edges over capacity at global routing, and the area is
+the standard cells' without fill.
 
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 Run  Commit   Level     Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
@@ -21,6 +23,8 @@ F2   7a7085f  rme_tile  placement   +69.1     0         -9.7                    
 F2   7a7085f  rme_tile  clock tree  +11.1     0         +6.1
 F2   7a7085f  rme_top   placement   +38.7     0         -6.7                      75,204
 R1   7a7085f  rme_tile  routed      +18.9     0         +15.3      0         0
+R2   bc2da32  rme_tile  routed      +29.1     0         +11.9      0         0    3,470
+R3   feb402c  rme_top   routed      +22.8     0         +13.7      1         0
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 
 Records
@@ -38,3 +42,7 @@ The records are listed in the order of the runs.
   mutant runs on the RTL, and the CI run.
 * ``r1-tile-routed.rst``: run R1, the tile routed, streamed and signed off
   once (SIGNOFF FAIL on clock slew and gate simulation).
+* ``r2-tile-signed-off.rst``: run R2, the tile's clock tree of smaller
+  clusters and stronger gates, and its passing sign-off.
+* ``r3-top-routed.rst``: run R3, the top's balanced clock tree, routing and
+  GDS, its whole sign-off runs and the flat checks across both levels.

@@ -4,9 +4,12 @@ R2: the tile's clock tree and sign-off
 
 Run R2 rebuilt ``rme_tile`` from the RTL of commit c7e49e7 (the tile's RTL is
 unchanged since 7a7085f) with the flow of commit 1da7f88 at 8 threads, and ran
-the whole sign-off once on it: ``signoff run signoff/rme_tile.toml -j 6
+the whole sign-off on it: ``signoff run signoff/rme_tile.toml -j 6
 --record``. The verdict was SIGNOFF PASS, and ``runs/signoff.csv`` holds its
-figures.
+figures. The run was made again on commit bc2da32, after the testbench and
+the top's RTL had changed (R15 to R19 in the design review), with the same
+layout, verdict and figures; the tile's final DEF and GDS of commit feb402c
+are the same files byte for byte.
 
 Clock tree
 ==========
