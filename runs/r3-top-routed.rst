@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 R3: the top routed and streamed, and its sign-off runs
-=====================================================
+======================================================
 
 Run R3 took ``rme_top`` from the RTL of commit 50f05a3 (the frozen RTL) through its clock tree,
 routing, fill, extraction and the merged GDS with the eight tiles of run R2
