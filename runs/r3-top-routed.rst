@@ -109,8 +109,8 @@ Last whole run
 ==============
 
 The last whole run, ``signoff run signoff/rme_top.toml -j 4 --record`` on
-commit feb402c, had not ended when this record was written, after 90
-minutes: its DRC was on window 283 of the die's windows. The checks that it
+commit feb402c, had not ended when this record was written, after 110
+minutes: its DRC was on window 308 of the die's windows. The checks that it
 had finished are given in the following table, as the command printed them.
 
 ===========  ======  ===========================================================
@@ -132,16 +132,23 @@ crossings    FAIL    5 of 6: scan_in to each tile's scan_in[0] had no entry
 mutants      PASS    2 of 2
 power        PASS    4 of 4
 macros       PASS    11 of 11
+ir           FAIL    0 of 2: 2.94 % on VDD, 2.97 % on VSS (at most 2)
 ===========  ======  ===========================================================
 
 The crossing entry for the scan inputs was added in commit 861e10c, and
 ``signoff run signoff/rme_top.toml --only crossings`` then passed. The run's
-own files give these figures of the checks that it had not printed yet:
+own files give these figures:
 
-* IR drop on VDD 2.94 % (20.6 mV at 0.7 V), over the top's 2 %. The first
-  layout, with 1.6 um M8 and M9 straps every 40 um fed at one point a bump,
-  read 11.06 %; feeding under 16 um pads alone read 7.68 % on that layout in
-  a trial of the command's own solver script. ``signoff/pending`` lists it.
+* The IR drop, as the command printed it::
+
+      FAIL  ir           0 of 2 items passed, 5680 s
+              fail drop/VDD: 2.9401 % (at most 2), 20.6 mV at load_slew20641 (225.774, 167.13)
+              fail drop/VSS: 2.9699 % (at most 2), 20.8 mV at u_tile7 (445.092, 36.887)
+
+  The first layout, with 1.6 um M8 and M9 straps every 40 um fed at one point
+  a bump, read 11.06 %; feeding under 16 um pads alone read 7.68 % on that
+  layout in a trial of the command's own solver script. ``signoff/pending``
+  lists the miss.
 * Worst slacks of its timing reports: setup +22.8 ps at SS, hold +30.8 ps at
   SS, +23.3 ps at TT and +13.7 ps at FF in the functional mode; shift mode
   setup +4.56 ns at SS.
