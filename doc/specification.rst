@@ -627,15 +627,18 @@ away, and stage B reaches the farthest tile pin within half the spine height and
 8.3 Layers and power
 --------------------
 
-The top routes signals on M1 to M7. M8 and M9 carry a power mesh over the whole die, the keep-out
-included, and nothing else crosses the keep-out. The 3 % IR-drop limit is divided between the levels,
+The top routes signals on M1 to M7. Its grid has rails on M1 and M2, straps on M5, M6 and M7 at the
+tile's 5.4 um pitch, and a mesh of 2 um straps every 6 um for each rail on M8 and M9 over the whole die,
+the keep-out included. Nothing else crosses the keep-out. The tiles' M6 supply pins meet the M7 straps,
+and the SRAMs' M4 supply bars meet the M5 straps. The 3 % IR-drop limit is divided between the levels,
 since their drops add. The tile gets 1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV), measured from
 feed points on M9 at the SoC's bump pitch. The requirements give no pitch, so the top's sign-off run
-takes one feed point for each rail every 80 um in both directions, on the strap nearest the bump site,
-with the VSS sites half a pitch off the VDD ones (``scripts/bump_sources.py``). The tile is fed over its
-M6 supply pins. Each SRAM is modelled at 4 mW, 36 mW for the nine. The drops come from the sign-off run
-of each level, and they are estimates since they rest on that SRAM model. The split holds the sum of
-the two levels' drops within 3 %, so each level's own limit in its sign-off run is the check of it.
+assumes bumps every 80 um for each rail in both directions, with the VSS sites half a pitch off the VDD
+ones and a 16 um pad at each site, and feeds every M9 strap under a pad at points 2 um apart
+(``scripts/bump_sources.py``). The tile is fed over its M6 supply pins. Each SRAM is modelled at 4 mW,
+36 mW for the nine. The drops come from the sign-off run of each level, and they are estimates since
+they rest on that SRAM model. The split holds the sum of the two levels' drops within 3 %, so each
+level's own limit in its sign-off run is the check of it.
 
 9. Clocks, resets and test
 ==========================

@@ -256,17 +256,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 to M7, and the M8-M9 mesh whose straps are
 # the supply pins. V6 cuts are set 78 nm apart and V8 cuts 114 nm, or the
-# kit's spacing rules fail. The mesh straps are 2 um wide, the widest the
-# kit allows, every 8 um for each net: with 1.6 um straps every 40 um the
-# drop from the bump sites reached 11 % (run R3).
+# kit's spacing rules fail. M5 repeats the tile's 5.4 um pitch, so that logic
+# between the SRAMs is never more than 2.7 um from a strap, and M7 takes the
+# same pitch, because the drop analysis feeds each tile through the M7 straps
+# nearest its middle. M6 keeps 10.8 um: at 5.4 um the bank block's east-west
+# wires overflowed beside the SRAMs. The mesh straps are 2 um wide, the widest
+# the kit allows, with the 1 um spacing that such wide metal needs. Run R4
+# gives the drop of each choice.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe  -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe  -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe  -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0
-add_pdn_stripe  -grid top -layer M8 -width 2.0   -spacing 2.0   -pitch 8.0  -offset 2.0
-add_pdn_stripe  -grid top -layer M9 -width 2.0   -spacing 2.0   -pitch 8.0  -offset 2.0
+add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4  -offset 2.0
+add_pdn_stripe  -grid top -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0
+add_pdn_stripe  -grid top -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

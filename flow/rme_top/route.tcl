@@ -13,8 +13,10 @@ set route_adjustment 0.05
 # The gap between the SRAM rows carries the repeaters of the wires that cross
 # the bank block. Its M2, M4 and M6 stayed one track over on a few gcell edges
 # at every adjustment tried (57 edges at 0.20, 4 at 0.10, 3 at 0.05), and the
-# detailed router cleared those in its sixth pass with no violation left.
-set route_overflow_limit 5
+# detailed router cleared those in its sixth pass with no violation left. The
+# M5 straps at 5.4 um add via stacks across the gap's M4, and 6 edges, one or
+# two tracks over, then stayed beside the SRAMs' east edges (run R4).
+set route_overflow_limit 8
 
 # ------------------------------------------------------------------------------
 # Repair at global route
