@@ -7,7 +7,7 @@ table lists every run with the stage it reached. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
 uncertainty; before the clock tree the clocks are ideal and hold is shown
 only for reference. Overflow and DRC count are empty until a run reaches
-global and detailed routing. The timing of R1 to R3 is the sign-off
+global and detailed routing. The timing of R1 to R4 is the sign-off
 command's, on extracted parasitics (setup at SS, hold at FF); the overflow is
 the number of gcell edges over capacity at global routing, and the area is
 the standard cells' without fill.
@@ -25,6 +25,7 @@ F2   7a7085f  rme_top   placement   +38.7     0         -6.7                    
 R1   7a7085f  rme_tile  routed      +18.9     0         +15.3      0         0
 R2   bc2da32  rme_tile  routed      +29.1     0         +11.9      0         0    3,470
 R3   feb402c  rme_top   routed      +22.8     0         +13.7      1         0
+R4   9ae774e  rme_top   routed      +47.6     0         +6.2       6         0
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 
 Records
@@ -46,3 +47,5 @@ The records are listed in the order of the runs.
   clusters and stronger gates, and its passing sign-off.
 * ``r3-top-routed.rst``: run R3, the top's balanced clock tree, routing and
   GDS, its whole sign-off runs and the flat checks across both levels.
+* ``r4-top-grid.rst``: run R4, the top's power grid redrawn for its IR drop,
+  and its whole sign-off run (SIGNOFF FAIL on clock-pin slew).
