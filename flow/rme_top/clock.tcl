@@ -23,7 +23,8 @@ set_wire_rc -clock -layer M5
 set clock_tree_options {}
 run_hook clock_options
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-    -sink_clustering_enable {*}$clock_tree_options
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options
 
 # ------------------------------------------------------------------------------
 # Constraints behind the trees
@@ -70,7 +71,9 @@ foreach pin [get_pins u_tile*/clk] {
 # The tree leaves its gated branches up to 100 ps behind the free ones. A leaf
 # net whose registers or SRAM clock pins all come more than the skew aim ahead
 # of the latest register gets a delay cell after its driver, which moves them
-# together.
+# together. The delay cell is a copy of the leaf's driver (the largest clock
+# buffer behind a clock gate), since it then drives the whole leaf: a small one
+# gave 143 ps of slew at the registers (run R4).
 proc leaf_arrivals {} {
     set sinks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_256x256"] -filter "name == clk"]
     foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -96,7 +99,10 @@ for {set round 0} {$round < $leaf_delay_rounds} {incr round} {
     }
     if {![llength $early]} { break }
     foreach net $early {
-        insert_buffer -buffer_cell $tile_clock_cell -net [get_nets $net] \
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+        set cell [get_property $driver ref_name]
+        if {$cell ni $clock_buffers} { set cell [lindex $clock_buffers 0] }
+        insert_buffer -buffer_cell $cell -net [get_nets $net] \
             -buffer_name leaf_clock_delay -net_name leaf_clock_delay
         incr lifted
     }

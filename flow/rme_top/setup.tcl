@@ -105,6 +105,18 @@ set clock_buffers  {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_gate_cell   ICGx1_ASAP7_75t_L
 set clock_gate_strong ICGx4_ASAP7_75t_L
 
+# The tree is balanced for skew alone. Built to time the data paths on the
+# placement of run R4, it put three feeders' gated branches and two leaves 80
+# to 120 ps behind the rest (registers 571 to 730 ps at SS), which the early
+# leaves' delay cells below then had to make up on 816 leaves. Balanced alone,
+# the same placement gave 541 to 605 ps.
+set clock_tree_balanced 1
+
+# Leaves drive at most 24 registers within 20 um, as in the tile: leaves of 43
+# gave up to 102 ps of slew at SS at the registers, 24 gave 67 ps.
+set clock_cluster_size     24
+set clock_cluster_diameter 20
+
 # Mean clock latency of the tile's registers behind its clock pin at SS, from
 # the tile's final database with extracted parasitics (171.9 to 206.8 ps).
 set tile_clock_latency   187.0
