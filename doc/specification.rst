@@ -664,14 +664,15 @@ accumulate loop is one 32-bit adder between two registers. LVT is the default fl
 
 The core-domain skew is at most 100 ps, measured flat across the top and the tiles as the spread of the
 late clock arrival over every register and SRAM clock pin (``scripts/clock_skew.tcl``). Both trees are
-built from leaf clusters and a balanced trunk, after every clock gate is swapped for one of four times
-the RTL's drive, since the smallest gate left its branch the latest of the tree. The tile's tree is
-built in its own run. The top's tree balances each tile's clock pin by the largest insertion that the
-tile's timing view gives, which put the tiles' registers about 40 ps ahead of the top's. The top's
-clock stage therefore adds delay cells on each tile pin until the pin's arrival plus the tile's mean
-register latency (187 ps at SS, from the tile's extracted run) meets the mean arrival of the top's
-registers, and one more on every leaf whose sinks all come more than 90 ps ahead of the latest
-register. The slack and the SLVT share of each level come from its sign-off run. The port budgets leave the following times inside the block.
+built from leaf clusters of at most 32 registers in the tile and 24 at the top, within 20 um, and a
+balanced trunk, after every clock gate is swapped for one of four times the RTL's drive, since the
+smallest gate left its branch the latest of the tree. The tile's tree is built in its own run. The top's
+tree is balanced for skew alone: a tree built to time the data paths hung whole gated branches of the
+feeders up to 120 ps late. It balances each tile's clock pin by the largest insertion that the tile's
+timing view gives, which put the tiles' registers about 40 ps ahead of the top's. The top's clock stage
+therefore adds delay cells on each tile pin until the pin's arrival plus the tile's mean register latency
+(187 ps at SS, from the tile's extracted run) meets the mean arrival of the top's registers, and a copy
+of the leaf's driver on every leaf whose sinks all come more than 90 ps ahead of the latest register. The slack and the SLVT share of each level come from its sign-off run. The port budgets leave the following times inside the block.
 
 ====================  ========  ================  ===================================
 Interface             Clock     Input or output   Time left inside the block
