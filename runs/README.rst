@@ -7,10 +7,10 @@ table lists every run with the stage it reached. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
 uncertainty; before the clock tree the clocks are ideal and hold is shown
 only for reference. Overflow and DRC count are empty until a run reaches
-global and detailed routing. The timing of R1 to R4 is the sign-off
+global and detailed routing. The timing of R1 to R5 is the sign-off
 command's, on extracted parasitics (setup at SS, hold at FF); the overflow is
 the number of gcell edges over capacity at global routing, and the area is
-the standard cells' without fill.
+the standard cells' without fill, with the tiles and SRAMs at the top.
 
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 Run  Commit   Level     Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
@@ -26,6 +26,7 @@ R1   7a7085f  rme_tile  routed      +18.9     0         +15.3      0         0
 R2   bc2da32  rme_tile  routed      +29.1     0         +11.9      0         0    3,470
 R3   feb402c  rme_top   routed      +22.8     0         +13.7      1         0
 R4   9ae774e  rme_top   routed      +47.6     0         +6.2       6         0
+R5   299720a  rme_top   routed      +43.9     0         +13.6      2         0    75,517
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 
 Records
@@ -49,3 +50,5 @@ The records are listed in the order of the runs.
   GDS, its whole sign-off runs and the flat checks across both levels.
 * ``r4-top-grid.rst``: run R4, the top's power grid redrawn for its IR drop,
   and its whole sign-off run (SIGNOFF FAIL on clock-pin slew).
+* ``r5-top-balanced-tree.rst``: run R5, the top's clock tree balanced for
+  skew alone, the own checks across both levels, and its whole sign-off run.
