@@ -7,7 +7,7 @@ table lists every run with the stage it reached. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
 uncertainty; before the clock tree the clocks are ideal and hold is shown
 only for reference. Overflow and DRC count are empty until a run reaches
-global and detailed routing. The timing of R1 to R5 is the sign-off
+global and detailed routing. The timing of R1 to R6 is the sign-off
 command's, on extracted parasitics (setup at SS, hold at FF); the overflow is
 the number of gcell edges over capacity at global routing, and the area is
 the standard cells' without fill, with the tiles and SRAMs at the top.
@@ -27,6 +27,7 @@ R2   bc2da32  rme_tile  routed      +29.1     0         +11.9      0         0  
 R3   feb402c  rme_top   routed      +22.8     0         +13.7      1         0
 R4   9ae774e  rme_top   routed      +47.6     0         +6.2       6         0
 R5   299720a  rme_top   routed      +43.9     0         +13.6      2         0    75,517
+R6   ce4cbe7  rme_top   routed      +43.9     0         +13.6      2         0    75,517
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 
 Records
@@ -52,3 +53,5 @@ The records are listed in the order of the runs.
   and its whole sign-off run (SIGNOFF FAIL on clock-pin slew).
 * ``r5-top-balanced-tree.rst``: run R5, the top's clock tree balanced for
   skew alone, the own checks across both levels, and its whole sign-off run.
+* ``r6-rebuild.rst``: run R6, both levels rebuilt on a new machine and
+  signed off again, and the bench's time on an idle machine.
