@@ -355,7 +355,7 @@ MUTANTS      ?= 1
 EQUIV_BUDGET ?= 1200
 
 comma     := ,
-CI_CHECKS := lock,design,bench$(if $(filter 1 yes on true,$(MUTANTS)),$(comma)mutants)
+CI_CHECKS := lock,design,bench,coverage$(if $(filter 1 yes on true,$(MUTANTS)),$(comma)mutants)
 CI_STEPS  := function-tile function-top flow-tile flow-faults equiv-tile early-tile early-top \
              floorplan-tile floorplan-top scan-shift
 
@@ -378,7 +378,7 @@ ci:
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
-# Sign-off by function: lock, design and bench of each level
+# Sign-off by function: lock, design, bench, coverage and mutants of each level
 # ------------------------------------------------------------------------------
 ci-function-tile:
 	signoff run signoff/rme_tile.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/tile
