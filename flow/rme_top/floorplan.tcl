@@ -293,8 +293,8 @@ pdngen
 # ------------------------------------------------------------------------------
 # The feature stream enters on the west edge and the result stream leaves on the
 # east edge, both along the spine. APB, interrupt, clocks, resets and test ports
-# take the north edge in the gap between u_tile0 and u_tile1, above the
-# sequencer and the APB bridge.
+# take the north edge in the gap between u_tile0 and u_tile1, right above the
+# APB bridge; the sequencer stands on the spine east of the bank block.
 set west  [lmap port [get_ports $west_ports] {get_name $port}]
 set east  [lmap port [get_ports $east_ports] {get_name $port}]
 set north {}
