@@ -114,8 +114,10 @@ description lists were run in the simulator on the RTL as built, and all nine pa
        and the die margin.
      - medium
      - W = 1.5 x (20 + c + 300 + m) with c = 12 um and m = 5 um, derived from the real tile size.
-     - The flow's floorplan check in CI, which measures the keep-out centre, the clearances, the
-       channels and the aspect ratio (planned).
+     - The floorplan check on both placed levels, in CI and on the final layouts in ``make signoff``,
+       which measures the die width against the formula, the keep-out centre at W / 3, the 12 um
+       clearances and channels and the aspect ratio, and fails on a flipped tile and a cell in the
+       keep-out (run).
    * - R10
      - Two spine stages on the feed and result paths added about 1,580 flip-flops and 1,600 bit-hops
        of repeaters, putting the top near 17,500 to 19,000 cells.
