@@ -1,0 +1,432 @@
+============================
+Winkle-RME integration notes
+============================
+
+1. Block
+========
+
+``rme_top`` is the cross-correlation score-map engine of the tracking SoC, handed to chip integration as a
+hard block. It contains eight correlation tiles (``rme_tile``, hardened separately and placed as blocks),
+nine ``fakeram7_256x256`` SRAMs and the other units of the engine (Winkle-RME specification, section 1). It is
+built in ASAP7 for a core clock ``clk`` of 889 ps at SS (0.63 V, 100 C) and an APB clock ``pclk`` of 5 ns. The
+behaviour at the ports is specified in Winkle-RME interface.
+
+The tile passed the whole sign-off run in run R2 and the top in run R5. Run R6 rebuilt both levels from an
+empty build folder on commit ce4cbe7 and passed again with the same figures. The project's checks on the
+final layouts (flat timing and clock skew across both levels, the four-state reset simulation, the scan
+shift through all chains, and the floorplan, scan and SLVT rules) passed in both runs.
+
+The main figures of the block are given in the following table. The timing, power and IR drop of the top
+rest on the SRAM's typical-only view and a modelled SRAM power, and the IR drop also on an assumed bump feed,
+so they are estimates (section 9).
+
+=====================  =========================================================  ========
+Figure                 Value                                                      Run
+=====================  =========================================================  ========
+Die                    494.86 x 353.43 um, 174,897 um2                            R5, R6
+Core                   1.08 um inside the die, 173,069 um2                        R5, R6
+Setup slack            +43.9 ps at SS, estimate                                   R5, R6
+Hold slack             +13.6 ps at FF, estimate                                   R5, R6
+Flat timing            +23.2 ps setup at SS, +12.6 ps hold at FF, estimate        R5, R6
+Core skew, flat        70.6 ps at SS, 50.5 ps at TT, 45.4 ps at FF                R5, R6
+Clock-pin slew         48.4 ps at TT, 60 ps allowed                               R5
+Power                  177.8 mW at TT, estimate                                   R5, R6
+Static IR drop         VDD 1.15 %, VSS 1.23 %, 2 % allowed, estimate              R5
+Synthesized cells      21,724 in the top, 20,740 in the tile                      R5, R2
+=====================  =========================================================  ========
+
+2. Outline and keep-out
+=======================
+
+2.1 Outline
+-----------
+
+The block is a rectangle with its origin at the lower left corner. The floorplan script derives the width
+from the tile size and the keep-out (Winkle-RME specification, section 8.2) and snaps it to the placement
+site, and the height follows from the 1.4:1 aspect. The outline of run R5, rebuilt unchanged in run R6, is
+given in the following table.
+
+=====================  ======================================================================
+Item                   Value
+=====================  ======================================================================
+Die                    x 0 to 494.86 um, y 0 to 353.43 um
+Core                   x 1.08 to 493.78 um, y 1.08 to 352.35 um
+Keep-out               x 144.95 to 184.95 um, y 0 to 40 um
+Tiles                  89.64 x 60.48 um, the north row at y 287.95 to 348.43 um (R0) and the
+                       south row at y 5 to 65.48 um (MX)
+SRAMs                  33.25 x 84 um each, in the bank block at the centre of the spine
+Signal layers          M1 to M7
+Supply pins            M9 straps of VDD and VSS
+=====================  ======================================================================
+
+2.2 Keep-out
+------------
+
+The keep-out is a 40 x 40 um square on the south edge for the SoC's thermal and process monitor, centred at
+a third of the die width (x = 164.95 um). It lies inside the block's rectangle. The block places no cells
+and no rows in it and draws no wires on M1 to M7 in it. Only the block's M8 and M9 supply mesh crosses it
+(section 4.1). ``u_tile4`` and ``u_tile5`` stand 12 um west and east of it.
+
+The monitor can therefore use M1 to M7 inside the square. Its wires must leave through the south edge of the
+block on M7 or below, because the mesh covers the whole die on M8 and M9. The floorplan and scan check holds
+the routed top to these rules (``keep_out_blockages``, ``keep_out_cells`` and ``keep_out_wires``), and it
+passed with no rule failed in runs R5 and R6.
+
+3. Pins
+=======
+
+The signal pins lie on the west, east and north edges, on M4 at the west and east edges and on M5 at the
+north edge. The south edge, which holds the keep-out, has none. The feature and result streams enter and
+leave along the spine between the two tile rows, and the APB, interrupt, clock, reset and test pins lie in
+the gap between ``u_tile0`` and ``u_tile1``, next to the APB bridge. The groups are given in the following
+table, with the span of the edge that each may use. The exact places are in the LEF abstract.
+
+=====  =====  ======================  =============================================================  =====
+Edge   Layer  Span                    Ports                                                          Pins
+=====  =====  ======================  =============================================================  =====
+West   M4     y 65.48 to 287.95 um    feature stream, ``s_feat_tvalid``, ``s_feat_tdata[255:0]``,    268
+                                      ``s_feat_tuser[8:0]``, ``s_feat_tlast`` in and
+                                      ``s_feat_tready`` out
+East   M4     y 65.48 to 287.95 um    result stream, ``m_res_tvalid`` and ``m_res_tdata[63:0]``      66
+                                      out and ``m_res_tready`` in
+North  M5     x 132.95 to 196.95 um   APB (``apb_*``, 54 in and 34 out), ``irq``, ``clk``,           112
+                                      ``pclk``, ``rst_n``, ``preset_n``, ``scan_en``,
+                                      ``scan_in[8:0]`` and ``scan_out[8:0]``
+=====  =====  ======================  =============================================================  =====
+
+The floorplan and scan check (rule ``pin_sides``) holds the signal pins to their edges and to M7 or below, and
+the supply pins to M9. It passed in runs R5 and R6.
+
+4. Supplies
+===========
+
+4.1 Grid
+--------
+
+The block has one supply, VDD, and one ground, VSS. Its grid is given in the following table. The straps
+of the two nets alternate on each layer, so the pitch of the table is that of one net.
+
+=====  ==========  ========  ========  =====================================================
+Layer  Direction   Width     Pitch     Purpose
+=====  ==========  ========  ========  =====================================================
+M1     horizontal  0.018 um  row       cell rails
+M2     horizontal  0.018 um  row       cell rails
+M5     vertical    0.12 um   5.4 um    straps, which meet the SRAMs' M4 supply bars
+M6     horizontal  0.288 um  10.8 um   straps
+M7     vertical    0.544 um  5.4 um    straps, which meet the tiles' M6 supply pins
+M8     horizontal  2 um      6 um      mesh over the whole die, the keep-out included
+M9     vertical    2 um      6 um      mesh and supply pins
+=====  ==========  ========  ========  =====================================================
+
+A VDD and a VSS strap of the mesh stand 1 um apart, so the nets alternate every 3 um on M8 and M9. On M9
+the VDD straps are centred at x = 6k + 0.08 um and the VSS straps 3 um east of them, as the feed points of
+section 4.2 show. Run R4 chose the pitches by the drop that each gave.
+
+4.2 Feed and IR drop
+--------------------
+
+The requirements limit the static IR drop to 3 % a rail for the block and give no bump pitch. Since the
+drops of the two levels add, the 3 % is divided between them (Winkle-RME specification, section 8.3). The
+tile is held to 1 % in its own sign-off run, fed over its M6 supply pins, and the top to 2 %. The sign-off
+run of the top feeds each net at points on its M9 straps, which ``scripts/bump_sources.py`` writes into the
+power sources of the top's sign-off configuration from the final DEF. The feed that these points model is
+the following:
+
+- a bump site every 80 um for each net in both directions, VDD at x, y = 40 + 80i, 40 + 80j um and VSS half
+  a pitch off at 80 + 80i, 80 + 80j um, which gives 24 sites of each net on the die,
+- a 16 um pad at each site,
+- feed points 2 um apart along each M9 strap of the net under the pad, nine points on each of two or three
+  straps, 576 points for each net.
+
+At that feed run R5 measured a static drop of 1.15 % on VDD (8.03 mV) and 1.23 % on VSS (8.61 mV, at
+``u_tile7``), against the top's 2 %. The drop is computed at the typical corner (0.70 V) with the power of
+section 9. With the tile's 0.81 % of run R2 the two levels add to 2.04 % at most. Run R6 rebuilt the same
+layout and passed the same check. These figures are estimates.
+
+The top's 2 % share holds only for a feed at least as good as the one analysed. The SoC must therefore feed
+each net through bumps at a pitch of 80 um or less in both directions, with the VSS bumps between the VDD
+bumps, and pads of 16 um or more placed over the block's M9 straps, so that each pad meets two or more
+straps of its net along 16 um. An equivalent feed, such as an upper grid that meets the M9 straps of each net
+at least as often and as evenly, serves as well. A coarser feed (a larger pitch, smaller pads or contacts at
+single points) was not analysed. Its drop would come from the sign-off run's IR check on feed points of that
+feed, which the script writes from its pitch and pad options. The analysis starts at the M9 feed points, so
+the drop in the bumps, the package and any redistribution layer is not in these figures.
+
+Earlier layouts show how much the drop depends on the grid and on how the feed is spread. All rows of the
+following table used bump sites 80 um apart.
+
+==============================================================  ============================  ===
+Grid and feed                                                   Drop                          Run
+==============================================================  ============================  ===
+M8 and M9 straps of 1.6 um every 40 um, one point a bump        11.06 % on VDD                R3
+The same grid under 16 um pads, a trial of the IR solver        7.68 %, net not recorded      R3
+M8 and M9 straps of 2 um every 8 um, M5 and M6 every 10.8 um,   2.94 % on VDD, 2.97 % on VSS  R3
+M7 every 21.6 um, 16 um pads
+Grid of section 4.1, 16 um pads                                 1.36 % on VDD, 1.31 % on VSS  R4
+Grid of section 4.1, 16 um pads, the signed-off layout          1.15 % on VDD, 1.23 % on VSS  R5
+==============================================================  ============================  ===
+
+Only the static drop was analysed. Dynamic drop and current density in the grid were not checked.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous to each other, and both enter on the north edge. They are given in the
+following table. Timing is closed with 27 ps of setup and 8 ps of hold uncertainty and 5 % OCV.
+
+=========  ==========  ==========  ===================================================================
+Clock      ``func``    ``shift``   Loads
+=========  ==========  ==========  ===================================================================
+``clk``    889 ps      10 ns       the top's registers, the nine SRAMs and the clock pins of the eight
+                                   tiles, where the tile's tree continues
+``pclk``   5 ns        10 ns       the APB bridge and the ``irq`` register
+=========  ==========  ==========  ===================================================================
+
+The ``clk`` tree is balanced for skew alone, with leaves of at most 24 registers within 20 um and the clock
+gates swapped for four times the drive of the RTL's. Delay cells on each tile clock pin (0 to 2 a tile, 9 in
+all, run R5) bring the pin's arrival plus the tile's mean register latency (187 ps at SS) to the mean arrival
+of the top's registers (Winkle-RME specification, section 9.1). The arrivals of ``clk`` from the port, driven
+by a BUFx4, were measured flat across both levels with the flow's extraction in run R5, and run R6 repeated
+the skew. They are given in the following table.
+
+======  ==================  ===========  ===========  =========
+Corner  Top registers (ps)  SRAMs (ps)   Tiles (ps)   Skew (ps)
+======  ==================  ===========  ===========  =========
+SS      490.0-551.3         503.2-515.1  496.4-560.6  70.6
+TT      366.5-417.1         379.0-385.3  371.1-415.8  50.5
+FF      295.6-341.1         303.4-309.4  298.7-333.3  45.4
+======  ==================  ===========  ===========  =========
+
+The port budgets of section 7 count from the mean arrival of the port's clock at the block's registers, not
+from the clock pin. The SoC must balance its tree to the block's ``clk`` pin so that the SoC's registers at
+the feature and result streams see the edge at about that mean, and likewise for ``pclk``. The sign-off run's
+clocks check holds the registers on port paths near the mean at every corner, and it passed in run R5. The
+mean itself is not in the run records, and neither is any arrival of ``pclk``. A timing session on the
+hand-off netlist, SPEF and constraints of each corner gives both, as the mean of the arrivals at the register
+clock pins of each domain.
+
+Two conditions on the clocks follow from the handshake between the domains (Winkle-RME interface, sections
+6.2 and 6.3). The core's reset status is stretched to 20 ``clk`` cycles so that the bridge sees it for three
+``pclk`` periods, which needs a ``pclk`` period of at most 20 x 889 / 3 = 5.9 ns with ``clk`` at 889 ps. The
+core must also see ``preset_n`` rise before the bridge raises its first request, which needs ``clk`` to run
+with a period below about 3 ns whenever ``preset_n`` rises. The testbench and the reset simulation ran
+``clk`` at 889 ps and ``pclk`` at 5 ns only.
+
+5.2 Resets
+----------
+
+The block has two resets, both active low. Each can be asserted and released asynchronously to its clock,
+since it goes only through a two-flop ``rme_sync`` and is then used synchronously. The constraints bound each
+reset port to one core period (889 ps) to its synchronizers and drop its hold check. The resets are given in
+the following table.
+
+==============  ========  ===============================================  ==========================
+Reset           Domain    Synchronizers                                    Least low time
+==============  ========  ===============================================  ==========================
+``rst_n``       ``clk``   one, feeding the reset copies of the units       3 rising edges of ``clk``
+``preset_n``    ``pclk``  one in the bridge (``pclk``) and one in the      2 rising edges of ``pclk``
+                          register file (``clk``)
+==============  ========  ===============================================  ==========================
+
+Both clocks must run while a reset is low. No order between the two resets is required. With both asserted
+together the block starts as after power-up, and each domain leaves reset on its clock (Winkle-RME interface,
+section 6.4). With R the ``clk`` edge at which the synchronizer first samples ``rst_n`` high, the first
+feature beat can be transferred at edge R + 3. The core's reset status falls at edge R + 23, and until the
+bridge has seen it fall an APB access ends with PSLVERR = 1 and no effect. Boot software should therefore
+repeat an access that ends in PSLVERR after a reset. Each reset alone is specified in Winkle-RME interface,
+sections 6.2 and 6.3. The four-state reset simulation (runs R5 and R6) released both resets together after 40
+``clk`` cycles and found the five control outputs at 0 or 1 in the 600 cycles from the one in which the
+resets rose.
+
+6. Modes and scan
+=================
+
+The constraints hold two modes, given in the following table. The hand-off has one constraints file for each.
+
+=========  ===========  ==========  ==========  ======================================================
+Mode       ``scan_en``  ``clk``     ``pclk``    Use
+=========  ===========  ==========  ==========  ======================================================
+``func``   0            889 ps      5 ns        normal operation
+``shift``  1            10 ns       10 ns       scan shift, the flops load their scan inputs and the
+                                                clock gates are open
+=========  ===========  ==========  ==========  ======================================================
+
+``scan_en`` drives the scan select of the scan flops and the test enable of the clock gates through a
+buffer tree, and it must be 0 in normal operation. No capture or at-speed test mode is constrained
+separately. A capture cycle has ``scan_en`` at 0 and uses the functional paths, which the ``func`` mode times.
+
+All registers are scan flops, and the block has nine chains, given in the following table. Each tile holds
+two chains, which the RTL joins, and the flow stitches the top's flops by placement.
+
+========  ========  =====================================================================================
+Chain     Clock     Path
+========  ========  =====================================================================================
+0 to 7    ``clk``   ``scan_in[k]``, both chains of ``u_tile<k>``, then a segment of the top's ``clk``
+                    flops beside that tile, to ``scan_out[k]``
+8         ``pclk``  ``scan_in[8]``, the ``pclk`` flops of the APB bridge and the ``irq`` register, to
+                    ``scan_out[8]``
+========  ========  =====================================================================================
+
+ASAP7's scan flops have only an inverted output, so the chains invert (Winkle-RME specification, section
+9.4). No chain ends on the first stage of a synchronizer. The lengths and inversions of the chains are not
+in the run records. The scan shift simulation on the final netlists (``make scan-shift
+SCAN_STAGE=final/final``) prints both for each chain, and it shifted 9 of 9 chains of the top and 2 of 2 of
+the tile in runs R5 and R6. In the ``func`` mode ``scan_out`` follows the last flop of each chain and must not
+be read.
+
+7. Port budgets
+===============
+
+The inputs are constrained as driven by a BUFx4_ASAP7_75t_L, and the outputs drive a load of 10 fF, which
+stands for about 50 um of wire and one input of the neighbouring block. The SoC must drive each input at
+least as strongly and load each output no more, buffering within about 50 um of the pin. A weaker driver or
+a larger load was not analysed. The budgets count from the mean arrival of the port's clock (section 5.1).
+An input delay of 356 ps, for example, leaves the SoC 356 ps from that edge to the pin, and an output delay
+of 356 ps leaves it 356 ps from the pin to the setup of its register. The budgets have a minimum of 0, so
+inputs must hold until the edge at the mean arrival. The budgets of the ``func`` mode are given in the
+following table.
+
+================================  ========  ==========  ==========  ======================================
+Ports                             Clock     Input max   Output max  Inside the block
+================================  ========  ==========  ==========  ======================================
+``s_feat_*`` (feature stream)     ``clk``   356 ps      356 ps      889 - 356 - 27 = 506 ps
+``m_res_*`` (result stream)       ``clk``   445 ps      445 ps      889 - 445 - 27 = 417 ps
+``apb_*``, ``irq``                ``pclk``  2,250 ps    2,250 ps    5,000 - 2,250 - 27 = 2,723 ps
+``scan_en``, ``scan_in[7:0]``,    ``clk``   355.6 ps    355.6 ps    ``scan_en`` held at 0, the scan
+``scan_out[7:0]``                                                   ports not timed
+``scan_in[8]``, ``scan_out[8]``   ``pclk``  2,000 ps    2,000 ps    not timed
+``rst_n``, ``preset_n``           none      0 ps                    at most 889 ps to the synchronizers
+================================  ========  ==========  ==========  ======================================
+
+In the ``shift`` mode the scan ports have 4 ns in and out, four tenths of the 10 ns period, and the other
+ports keep their ``func`` budgets. The ``shift`` mode of run R5 met setup by +4,666.7 ps at SS and hold by
++13.6 ps at FF.
+
+8. Clock-domain crossings
+=========================
+
+No signal port crosses between the clocks, since each is timed on one clock (section 7), and the resets are
+synchronized inside. The only crossing inside the block is the APB bridge (``pclk``) with the register file
+(``clk``). The bridge holds address, write data, strobe and direction in ``pclk`` registers and passes a
+request through ``rme_sync`` into the core. The core performs the access, holds read data and error in its
+registers and returns an acknowledge through ``rme_sync``. Request and acknowledge follow a four-phase
+handshake (Winkle-RME interface, section 5.3). The number of wait states depends on the phase of the two
+clocks and is not fixed, so the SoC's APB interconnect must accept any number of them.
+
+The crossings are declared to the sign-off run as given in the following table. The constraints bound each
+path between the domains to one core period (889 ps, clock latency ignored) and drop its hold check. The
+crossings check passed 7 of 7 items in run R5.
+
+============  =======================================================  ========================================
+Scheme        Signals                                                  Reason
+============  =======================================================  ========================================
+reset         ``rst_n``, ``preset_n``, in ``func``                     each enters only its two-flop
+                                                                       synchronizers
+synchroniser  ``u_apb_bridge.request``, ``u_regfile.ack``,             one ``rme_sync`` each
+              ``u_regfile.irq_line``, ``u_regfile.reset_status``
+qualified     ``u_apb_bridge.address``, ``u_apb_bridge.write_data``,   held in ``pclk`` registers for the whole
+              ``u_apb_bridge.write``, ``u_apb_bridge.strobe``          handshake, used after the synchronized
+                                                                       request
+qualified     ``u_regfile.rdata``, ``u_regfile.slverr``                held in core registers until the
+                                                                       acknowledge falls, taken after the
+                                                                       synchronized acknowledge
+static        ``scan_in`` to ``u_tile*.scan_in``, in ``func``          no data taken while ``scan_en`` is 0,
+                                                                       timed in the ``shift`` mode
+============  =======================================================  ========================================
+
+9. Estimates
+============
+
+The kit gives the SRAM a typical view only (TT, 0.70 V, 25 C), with no layout. The following figures
+rest on it:
+
+- Timing. The SRAM's delays at all corners come from its typical view, with a 10 % derate in place of the
+  5 % OCV of the other cells, so its clock-to-output of 218 ps is timed as 240 ps. The setup and hold
+  slacks of the top are estimates, in the sign-off runs and in the flat timing (runs R5 and R6).
+- Power. Each SRAM is modelled at 4 mW, 36 mW for the nine. The top's power of 177.8 mW (runs R5 and R6),
+  of which 157.9 mW lie in the tiles and SRAMs (run R5), is an estimate. It is computed at the typical corner
+  with the activity of the sustained-workload run of the testbench.
+- IR drop. The drop of section 4.2 rests on that power and on the assumed bump feed, so it is an estimate.
+
+No port path reaches an SRAM pin, since each input ends at a register and each output comes from one
+(Winkle-RME interface, section 2.1). The port budgets and the port arcs of the Liberty views therefore do
+not rest on the SRAM's view. Firm figures need SRAM views at SS and FF with their power, and a whole sign-off
+run of the top on them.
+
+10. Hand-off files
+==================
+
+10.1 Files
+----------
+
+``make handoff`` builds the files from the final layouts that ``make signoff`` has signed off, into
+``build/handoff/rme_top/`` and ``build/handoff/rme_tile/``. They are given in the following table, where
+``<level>`` is ``rme_top`` or ``rme_tile``.
+
+============================  ================================================================================
+File                          Content
+============================  ================================================================================
+``<level>.gds``               merged GDS as signed off, the top's with the tiles' layouts and the SRAMs as
+                              empty cells
+``<level>.lef``               abstract with the outline, the signal and supply pins and the obstructions
+``<level>_slow.lib``          Liberty at SS, 0.63 V, 100 C
+``<level>_typical.lib``       Liberty at TT, 0.70 V, 25 C
+``<level>_fast.lib``          Liberty at FF, 0.77 V, 0 C
+``<level>.v``                 netlist as signed off, physical-only cells included
+``<level>_sim.v``             the same netlist without physical-only cells (taps, fill, decap), for simulation
+``<level>_slow.spef``         parasitics from the extraction of the sign-off run, one file a corner
+``<level>_typical.spef``
+``<level>_fast.spef``
+``<level>_func.sdc``          standalone constraints of each mode, which read in a clean timer
+``<level>_shift.sdc``
+``MANIFEST.txt``              in ``build/handoff/``, the SHA-256 sum of each file, the commit and the sign-off
+                              run that the files come from
+============================  ================================================================================
+
+The top's netlist holds the tiles and the SRAMs as cells. A simulation of ``rme_top_sim.v`` therefore needs
+``rme_tile_sim.v`` and an SRAM model (the project's simulations use ``tb/models/fakeram7_256x256.v``). A
+timing run of the top needs the tile's Liberty views, or its netlist and SPEF under each ``u_tileN``, and the
+kit's SRAM view. The sign-off run of the top times each tile by its Liberty view, and the flat timing of runs
+R5 and R6 checked the same paths cell by cell. The Liberty views are written without a driving cell on the
+ports, so the SoC's drivers are added when the block is timed in place.
+
+The files of ``rme_tile`` describe the tile as the top uses it: 89.64 x 60.48 um (run R2), all signal pins
+on the south edge on M5, supply pins on its M6 straps, and budgets of 300 ps in and out on ``clk`` with a
+BUFx4 driver and a 4 fF load. The SoC needs them only to simulate or time the top's netlist.
+
+The SRAMs have no layout in the kit, so LVS of the top treated them as black boxes (run R5), and the SoC must
+merge the layout of its memory into the nine empty cells. The DRC of the top's sign-off run covered 360 of
+the die's 1,800 windows and found markers only in the rules that stock blocks break (run R5). DRC and LVS of
+the merged chip, with the memory layouts in place, are left to chip integration.
+
+10.2 Rebuilding
+---------------
+
+The files are rebuilt from a clean checkout with two commands, with the tools that the README lists
+(Winkle-RME tool setup, section 1)::
+
+    make signoff
+    make handoff
+
+``make signoff`` builds both levels from the RTL to their merged GDS, runs the whole sign-off run on the tile
+and then on the top, and runs the project's checks on the final layouts. It must end with SIGNOFF PASS at both
+levels and ``0 failed``. In run R6 the top's sign-off run alone took 72 minutes at six jobs on an idle
+machine. ``make handoff`` then writes the files of section 10.1 from those layouts and sign-off runs. A single
+file is not rebuilt alone, because each must come from the signed-off layout. A change to the RTL, the
+constraints or the flow therefore needs both commands again, and the manifest names the commit and the run
+that a set of files belongs to.
+
+11. Not checked
+===============
+
+The following was not analysed or is not on record:
+
+- the IR drop at a bump feed coarser than that of section 4.2, dynamic drop and current density,
+- the SRAM at SS and FF, and its power (section 9),
+- DRC outside the 360 windows of run R5, and DRC and LVS with the memory layouts merged,
+- clock periods other than 889 ps for ``clk`` and 5 ns for ``pclk`` in the simulations,
+- the mean clock arrivals and the lengths of the scan chains, which sections 5.1 and 6 say how to obtain,
+- whether the LEF abstract leaves the keep-out open on M1 to M7, which a read-back of the hand-off LEF gives.
