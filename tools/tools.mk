@@ -33,6 +33,10 @@ export FLOW_HOOKS := tools/hooks
 # scan shift script fills in {files} (a file list) and {top}.
 SCAN_SIMULATOR = $(POPPY) sim -nospecify --timescale 1ns/1ps -f {files} --top {top}
 
+# The same for the RTL testbench with the lane checker bound in, one run a
+# call, with the run's plusargs appended. Four threads at most.
+RTL_SIMULATOR = $(POPPY) sim --timescale 1ns/1ps --threads 4 --build-threads 4 -f {files} --top {top}
+
 # ------------------------------------------------------------------------------
 # Versions
 # ------------------------------------------------------------------------------
