@@ -309,6 +309,24 @@ reset-states: reset-states-rtl reset-states-top
 .PHONY: reset-states reset-states-rtl reset-states-top
 
 # ==============================================================================
+# Lane check
+# ==============================================================================
+# The RTL testbench with tb/rme_lane_check.sv bound into rme_top, in the gaps
+# and workload runs of the bench: every lane frozen from the fourth edge after
+# each hold decision, exemplar operands in the lanes on the fifth advancing
+# edge after their read, accumulator updates, PAUSE and reset. LANE_BREAK=hold
+# or operand (or pause, addend14, holdreset) simulates a broken copy of the
+# RTL, so the check must fail.
+LANE_DIR   := $(BUILD)/lane_check
+LANE_BREAK ?=
+
+lane-check:
+	python3 scripts/lane_check.py --work $(LANE_DIR)/$(or $(LANE_BREAK),rtl) --simulator '$(RTL_SIMULATOR)' \
+	    --timeout $(SCAN_TIMEOUT) $(if $(LANE_BREAK),--break $(LANE_BREAK))
+
+.PHONY: lane-check
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 # `make signoff` builds both levels to their merged GDS, runs the sign-off
@@ -318,7 +336,7 @@ reset-states: reset-states-rtl reset-states-top
 SIGNOFF         ?= signoff
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_OPTIONS ?=
-OWN_CHECKS      := flat-timing clock-skew reset-states scan-shift
+OWN_CHECKS      := flat-timing clock-skew reset-states scan-shift lane-check
 SIGNOFF_LOGS    := $(BUILD)/signoff-logs
 
 signoff: $(foreach level,rme_tile rme_top,$(BUILD)/$(level)/final/final.gds) views-tile
@@ -518,6 +536,7 @@ help:
 	@echo "flat-timing        setup and hold of the final top with its tiles linked flat"
 	@echo "clock-skew         core-domain clock skew, flat and in the tile alone"
 	@echo "reset-states       four-state simulation through reset, RTL and netlists"
+	@echo "lane-check         lane freeze and operand latency in the RTL testbench"
 	@echo "scan-shift         shift simulation of the placed levels' scan chains (-tile, -top)"
 	@echo "readme-pictures    pictures of both levels, placed and final, into doc/images"
 	@echo "tool-versions      versions of the tools in use"
