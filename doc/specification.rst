@@ -288,6 +288,12 @@ Exemplar operand    bank read, operand register, spine A, spine B, tile input re
 Stall               decision, depth 1, depth 2, tile input register, lanes hold          4      at most 4
 ==================  ===================================================================  =====  ===========
 
+The stall latency counts every edge. Edges at which the array holds are not counted in the exemplar
+operand latency. Edge E + 1 after a read at edge E always advances (section 5.2), and on every later held
+edge the word waits in its register while the port reads the held step again, so the lane operand
+register loads the word on the fifth advancing edge from E, which is edge E + 5 + h when h edges hold in
+between.
+
 The ``ctl_mac``, ``ctl_first``, ``ctl_load`` and ``ctl_drain`` bits travel with the operand through the
 same stages.
 
@@ -774,3 +780,13 @@ Run                    Content
                        its row
 ``+test=regs``         register access, strobes, read-only and unmapped addresses
 =====================  =======================================================================
+
+The testbench reaches the design through its ports only, because the sign-off command also runs it on
+netlists and on mutants. The lane check (``make lane-check``) repeats the workload run and the three gaps
+runs with a checker bound into ``rme_top``, which reads the sequencer and every lane. It checks that every
+lane's operand, product and accumulator registers keep their values from the fourth edge after each hold
+decision until the array advances again, that every lane operand register loads the byte of its exemplar
+read with the latency of section 5.1, and that every accumulator update is (first ? 0 : acc) + the
+sign-extended product. It also checks that a decision taken while PAUSE is set holds (section 5.5), and
+that no clock gate of a tile is enabled in reset (section 5.6). Winkle-RME own checks, section 5, gives
+its rules and deliberate faults.
