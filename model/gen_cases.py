@@ -241,7 +241,29 @@ def refine_case():
     for index, (track, scale, peak, value, row, column, rivals, extra, expect, reason) in enumerate(rows):
         case.targets.append(refine_target(index, track, scale, peak, value, row, column, rivals, extra,
                                           expect, reason))
+    case.targets.append(product_target())
     return case
+
+
+def product_target():
+    # The exemplar byte sits at step 1, because the first step of a map loads
+    # its product without the accumulator's adder. R[i][j] = -128 x X[i][j + 1][0].
+    exemplar = np.zeros((6, 6, 128), dtype=np.int64)
+    exemplar[0, 1, 0] = -128
+    searches = []
+    for scale in range(3):
+        plane = fill(f"product scale {scale}", (16, 16), -126, 127)
+        if scale == 1:
+            plane[0, 0] = plane[0, 2] = -100
+            plane[0, 1] = -128
+        else:
+            plane[15, 15] = -127
+        search = np.zeros((21, 21, 128), dtype=np.int64)
+        search[:16, 1:17, 0] = plane
+        searches.append(search)
+    return Target(0x33, exemplar, searches, (16384, 1, 0, 4),
+                  "one product (-128) x (-128) = 16384 at (0, 1), lane (0, 1) of tile 0; column neighbours "
+                  "12800 and 12800, top edge; rivals 16256")
 
 
 def negative_case():
