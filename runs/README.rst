@@ -55,3 +55,5 @@ The records are listed in the order of the runs.
   skew alone, the own checks across both levels, and its whole sign-off run.
 * ``r6-rebuild.rst``: run R6, both levels rebuilt on a new machine and
   signed off again, and the bench's time on an idle machine.
+* ``lane-check.rst``: the lane check in the gaps and workload runs, its
+  faults, and the better tests of three mutants.
