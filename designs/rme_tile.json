@@ -54,7 +54,9 @@
       "+test=resets",
       "+test=config",
       "+test=extremes",
-      "+test=regs"
+      "+test=regs",
+      "+test=positions",
+      "+test=tail"
     ],
     "instance": "dut.u_tile0"
   },

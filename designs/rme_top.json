@@ -66,7 +66,9 @@
       "+test=resets",
       "+test=config",
       "+test=extremes",
-      "+test=regs"
+      "+test=regs",
+      "+test=positions",
+      "+test=tail"
     ]
   },
   "spec": "doc/specification.rst",
