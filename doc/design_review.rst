@@ -53,8 +53,17 @@ description lists were run in the simulator on the RTL as built, and all nine pa
        the held address again at D + 4, and the operand register loads the right word at D + 5.
      - RTL assertion that the operand register loads only the word read for its step (in the RTL).
        The three ``+test=gaps`` runs, with random input gaps, backpressure and pauses and with exemplar
-       writes during compute (run). Stalls and pauses placed at every cycle position (planned).
-       Gate-level runs with the kit's SRAM model (planned).
+       writes during compute, whose exemplar holds fall in each run at all 24 offsets of a MAC step
+       in its frame and slice (run). ``+test=positions``, which times 166 writes of PAUSE to the
+       clk cycle and counts pauses at 23 of the 24 offsets and at 16 of the 256 drain steps, and
+       holds a third drain for room in the record FIFO (run). Pauses of all runs together fall at all
+       24 offsets and at 34 of the 256 drain steps. Pauses at the other drain steps were not run: a
+       pause takes about 90 cycles over APB and a map drains once in about 5,000 cycles, so every
+       step would take some 40 maps, several times the bench's time. Backpressure holds the array
+       only before a third map's drain, and a missing word only at frame step 0, so neither has other
+       positions. The sign-off command's gate simulation, which runs every testbench run on the
+       synthesized and the final netlist with the kit's SRAM model, passed at both levels with the
+       nine runs of run R6 (run). It has not yet run ``+test=positions`` and ``+test=tail``.
    * - R2
      - s- = 0, s0 = 10, s+ = 8 has its vertex at +1.33 quarter cells, but n = s- - s+ gave q = -1. A
        model written from the same text would agree with the RTL.
@@ -145,8 +154,12 @@ description lists were run in the simulator on the RTL as built, and all nine pa
        step whose word is missing advances with an empty frame.
      - RTL assertion ``a_drain_tail``, which checks the bound of Winkle-RME specification, section
        5.7, on the time from the last DRAIN step to the 256th value (in the RTL). The three
-       ``+test=gaps`` runs, whose input stops include some of 50 to 600 cycles (run). The input
-       stopped after row 10 of the next scale-0 map (planned).
+       ``+test=gaps`` runs, whose input stops include some of 50 to 600 cycles (run). ``+test=tail``,
+       which stops the input after row 10 of each of eight search maps that follow a drain, two of
+       them at scale 0, until the map before has completed without further input, with its record
+       where it has one. Each map is first starved inside row 15, which puts its last DRAIN step at
+       frame steps 0, 1, 2, 3, 5, 6 and 7 (run). Frame step 4 was not reached. The run fails on a
+       copy of the RTL with the fix undone, which the other runs pass (run).
    * - R13
      - The specification and the interface still stated superseded rules: 8 chunks a row, an exemplar
        hold on every beat, ``s_feat_tready`` low while a slot is busy, an exemplar read on every step,

@@ -758,9 +758,14 @@ Run                    Content
 =====================  =======================================================================
 ``+test=workload``     continuous stream of at least three targets, map period figure, and
                        loader writes deferred by feeder reads, seen at the port
-``+test=gaps``         random input gaps, output backpressure and pauses on every cycle
-                       position, and the input stopped after row 10 of a scale-0 map that
-                       follows a drain
+``+test=gaps``         random input gaps, output backpressure, pauses, and exemplar writes
+                       during compute
+``+test=positions``    writes of PAUSE timed to the clk cycle across the MAC steps and drains
+                       of nine maps, with the offsets and drain steps reached counted, and a
+                       third drain held for room in the record FIFO
+``+test=tail``         the input stopped after row 10 of every search map that follows a
+                       drain until the map before has completed, with a stop inside row 15
+                       of each map that moves its last drain step to another frame step
 ``+test=errors``       maps cut short by TLAST (an exemplar, a search map, a map one beat
                        short), a map one beat long, a missing TLAST followed by a map, wrong
                        kind, wrong track, missing maps, and a full exemplar ring behind a
