@@ -32,8 +32,8 @@ only their tests and the documents changed.
 The findings, their fixes and the tests or runs that cover them are listed in the following table. A
 cover marked planned had not been run when the table was last revised, and a cover marked run passes.
 The case generator and the model's self-check were run (``python3 model/gen_cases.py`` and
-``python3 model/rme_model.py check``), and both pass. The nine testbench runs that the top's design
-description lists were run in the simulator on the RTL as built, and all nine pass.
+``python3 model/rme_model.py check``), and both pass. The eleven testbench runs that the top's design
+description lists were run in the simulator on the RTL as built, and all eleven pass.
 
 .. list-table::
    :header-rows: 1
