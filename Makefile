@@ -21,7 +21,9 @@ RTL_rme_top  := $(sort $(wildcard rtl/*.v))
 KEEP_rme_tile := rme_lane rme_slice
 KEEP_rme_top  := rme_loader rme_sequencer rme_ereader rme_feeder rme_postproc rme_regfile rme_apb_bridge
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/route.tcl flow/lib/final.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+# The views' script feeds no stage, so a change to it redoes only the views.
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/route.tcl flow/lib/final.tcl flow/lib/abstract.tcl,\
+                         $(sort $(wildcard flow/lib/*.tcl)))
 HOOKS    := $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 
 TILE_VIEWS := $(BUILD)/rme_tile/views
@@ -114,7 +116,7 @@ $(foreach level,rme_tile rme_top,$(eval $(call level_rules,$(level))))
 # Each corner's Liberty view is written in a session of its own, since a view
 # written beside other corners takes the slow clock-to-output.
 $(TILE_VIEWS).sum: $(BUILD)/rme_tile/$(TILE_STAGE).odb constraints/rme_tile.sdc flow/rme_tile/setup.tcl \
-		$(FLOW_LIB) FORCE
+		flow/lib/abstract.tcl $(FLOW_LIB) FORCE
 	$(stamp)
 
 $(TILE_VIEWS)/rme_tile_%.lib: $(TILE_VIEWS).sum
@@ -123,6 +125,24 @@ $(TILE_VIEWS)/rme_tile_%.lib: $(TILE_VIEWS).sum
 	$(call layout,flow/lib/abstract.tcl,$(BUILD)/rme_tile/logs/abstract_$*.log)
 
 $(TILE_VIEWS)/rme_tile.lef: $(TILE_VIEWS)/rme_tile_slow.lib
+	@test -s $@
+
+# ------------------------------------------------------------------------------
+# Top views for integration
+# ------------------------------------------------------------------------------
+# The same recipe as the tile's, on the top's final database.
+TOP_VIEWS := $(BUILD)/rme_top/views
+
+$(TOP_VIEWS).sum: $(BUILD)/rme_top/final/final.odb constraints/rme_top.sdc flow/rme_top/setup.tcl \
+		flow/lib/abstract.tcl $(FLOW_LIB) $(MACROS_rme_top) FORCE
+	$(stamp)
+
+$(TOP_VIEWS)/rme_top_%.lib: $(TOP_VIEWS).sum
+	@mkdir -p $(TOP_VIEWS) $(BUILD)/rme_top/logs
+	BLOCK=rme_top BUILD_DIR=$(BUILD)/rme_top BUILD_ROOT=$(BUILD) VIEW_STAGE=final/final VIEW_CORNER=$* \
+	$(call layout,flow/lib/abstract.tcl,$(BUILD)/rme_top/logs/abstract_$*.log)
+
+$(TOP_VIEWS)/rme_top.lef: $(TOP_VIEWS)/rme_top_slow.lib
 	@test -s $@
 
 # ------------------------------------------------------------------------------
@@ -342,6 +362,101 @@ signoff: $(foreach level,rme_tile rme_top,$(BUILD)/$(level)/final/final.gds) vie
 .PHONY: signoff
 
 # ==============================================================================
+# Hand-off views
+# ==============================================================================
+# Views of both levels for integration, from the final layouts and from each
+# level's sign-off folder (HANDOFF_SIGNOFF), into $(BUILD)/handoff/LEVEL. Each
+# view is read back once by a tool other than its writer, the top's port arcs
+# are compared with flat timing, and MANIFEST.txt records the files, the
+# commit and the runs. HANDOFF_BREAK=gds, lef, liberty, netlist, spef, sdc or
+# arcs hands one read-back a broken copy (of HANDOFF_BREAK_LEVEL), so it must
+# fail. HANDOFF_VERDICTS lists the sign-off verdicts that a hand-off accepts.
+HANDOFF_DIR         := $(BUILD)/handoff
+HANDOFF_SIGNOFF     ?= $(BUILD)/signoff
+HANDOFF_VERDICTS    ?= PASS
+HANDOFF_BREAK       ?=
+HANDOFF_BREAK_LEVEL ?= rme_tile
+HANDOFF_LEVELS      := rme_tile rme_top
+HANDOFF_CORNERS     := slow typical fast
+HANDOFF_MODES       := func shift
+KLAYOUT_PYTHON      ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+OPENROAD            ?= openroad
+
+# Boundary of the views: no driving cell, the SDC's output load, 5 % OCV.
+HANDOFF_LOAD   := 10
+HANDOFF_DERATE := 0.05
+
+EXTRACTION_slow    := SS
+EXTRACTION_typical := TT
+EXTRACTION_fast    := FF
+
+VIEWS_rme_tile := $(TILE_VIEWS)
+VIEWS_rme_top  := $(TOP_VIEWS)
+KIT_CELL_LEFS  := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/$(level),\
+                    .gds .lef .v _sim.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+
+# $(1): rme_tile or rme_top
+define handoff_rules
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(VIEWS_$(1))/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(VIEWS_$(1))/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_sim.v: $(HANDOFF_DIR)/$(1)/$(1).v scripts/handoff_netlist.py
+	python3 scripts/handoff_netlist.py --netlist $$< --out $$@ --lef $(KIT_CELL_LEFS)
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef: $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(EXTRACTION_$(corner)).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+)
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_SIGNOFF)/$(1)/layout/final.odb constraints/$(1).sdc scripts/handoff_sdc.tcl \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(EXTRACTION_$(corner)).spef) \
+		$(if $(filter rme_top,$(1)),$(filter %.lib,$(MACROS_rme_top)))
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_ODB=$$< HANDOFF_SPEF_DIR=$(HANDOFF_SIGNOFF)/$(1)/parasitics \
+	HANDOFF_OUT=$$@ HANDOFF_TILE_VIEWS=$(TILE_VIEWS) \
+	    $(OPENROAD) -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$(1)_$$*.log 2>&1 || \
+	    { grep "^handoff-sdc" $(HANDOFF_DIR)/logs/sdc_$(1)_$$*.log; tail -n 5 $(HANDOFF_DIR)/logs/sdc_$(1)_$$*.log; exit 1; }
+	@grep -h "^handoff-sdc" $(HANDOFF_DIR)/logs/sdc_$(1)_$$*.log
+
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Flat timing of the top's ports, with the layouts that the views came from.
+$(HANDOFF_DIR)/arcs/flat_%.tsv: $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final/final.odb) \
+		constraints/rme_top.sdc scripts/handoff_arcs.tcl
+	@mkdir -p $(@D)
+	BUILD_ROOT=$(BUILD) HANDOFF_CORNER=$* HANDOFF_OUT=$@ $(call timer,scripts/handoff_arcs.tcl,$(@D)/flat_$*.log) || \
+	    { tail -n 5 $(@D)/flat_$*.log; rm -f $@; exit 1; }
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_DIR)/arcs/flat_slow.tsv $(HANDOFF_DIR)/arcs/flat_fast.tsv
+	python3 scripts/handoff_readback.py --folder $(HANDOFF_DIR) --build $(BUILD) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --klayout-python $(KLAYOUT_PYTHON) --timer $(TIMER) \
+	    --load $(HANDOFF_LOAD) --derate $(HANDOFF_DERATE) --breaks "$(HANDOFF_BREAK)" --break-level $(HANDOFF_BREAK_LEVEL)
+	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR)/MANIFEST.txt --folder $(HANDOFF_DIR) \
+	    --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) --levels $(HANDOFF_LEVELS) --verdicts $(HANDOFF_VERDICTS)
+
+.PHONY: handoff
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 # `make ci` runs every step below in turn, goes on past a failed one and ends
@@ -518,6 +633,7 @@ help:
 	@echo "flat-timing        setup and hold of the final top with its tiles linked flat"
 	@echo "clock-skew         core-domain clock skew, flat and in the tile alone"
 	@echo "reset-states       four-state simulation through reset, RTL and netlists"
+	@echo "handoff            GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, read back"
 	@echo "scan-shift         shift simulation of the placed levels' scan chains (-tile, -top)"
 	@echo "readme-pictures    pictures of both levels, placed and final, into doc/images"
 	@echo "tool-versions      versions of the tools in use"
