@@ -57,10 +57,12 @@ proc link_netlist {netlist corner_names} {
     quiet "linking $netlist" [list link_design $level]
 }
 
-# A master with supply pins alone (tap, fill, decap).
+# A master with supply pins alone (tap, fill, decap). The kit gives these no
+# Liberty, so the timer links them as empty boxes.
 proc physical_only {cell} {
-    set master [get_lib_cells -quiet -of_objects $cell]
-    if {![llength $master]} { return 0 }
+    if {[catch {get_lib_cells -quiet -of_objects $cell} master] || ![llength $master]} {
+        return [regexp {^(?:TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]
+    }
     expr {[llength [get_lib_pins -quiet [get_full_name $master]/* -filter "direction != internal"]] == 0}
 }
 
@@ -100,7 +102,9 @@ switch $view {
                         lappend faults "$corner: output $name has no clock-to-output arc"
                     }
                 } elseif {"setup" in $roles || "hold" in $roles} {
-                    if {!("setup" in $roles && "hold" in $roles)} {
+                    # The resets' hold checks are dropped by a written
+                    # exception, since each enters only a synchronizer.
+                    if {!("setup" in $roles && "hold" in $roles) && $name ni {rst_n preset_n}} {
                         lappend faults "$corner: $name has setup or hold alone"
                     }
                     incr setup
