@@ -9,7 +9,11 @@ from sign-off folders of ``signoff run signoff/LEVEL.toml -j 4 --only
 parasitics``. Those runs end SIGNOFF PARTIAL, so no manifest was written:
 ``scripts/handoff_manifest.py`` accepts only the verdicts in
 ``HANDOFF_VERDICTS`` (PASS by default) and a run whose recorded DEF is the
-build's own. A whole sign-off run was not made for this record.
+build's own. A whole sign-off run was not made for this record. Run by hand with
+``--verdicts PASS PARTIAL``, the manifest script found that both sign-off
+runs had read the build's own DEF and wrote 29 lines; with the default
+verdict it stopped on ``manifest: FAIL rme_tile: SIGNOFF PARTIAL; rme_top:
+SIGNOFF PARTIAL``.
 
 1. Views
 ========
