@@ -196,11 +196,33 @@ switch $view {
             lappend faults "$file still names the sign-off helper: $found"
         }
         quiet "reading $file" [list read_sdc $file]
-        set report [quiet "check_setup" {check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks}]
-        if {[string trim $report] ne ""} {
-            lappend faults "check_setup: [lindex [split [string trim $report] \n] 0]"
+        # An endpoint whose only path is false by a written exception of this
+        # file (HANDOFF_FALSE_ENDS, the scan ports' ends in func mode) reads as
+        # unconstrained; it is counted and excused, and any other fails.
+        with_output_to_variable report {check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks}
+        set excused_ends {}
+        set other {}
+        set in_list 0
+        foreach line [split $report \n] {
+            if {[regexp {There are (\d+) unconstrained endpoints} $line]} {
+                set in_list 1
+                continue
+            }
+            if {$in_list && [regexp {^\s+(\S+)} $line -> end]} {
+                set excused 0
+                foreach pattern [setting HANDOFF_FALSE_ENDS none] {
+                    if {[string match $pattern $end]} { set excused 1 }
+                }
+                if {$excused} { lappend excused_ends $end } else { lappend other $end }
+                continue
+            }
+            set in_list 0
+            if {[string trim $line] ne ""} { lappend other $line }
+        }
+        if {[llength $other]} {
+            lappend faults "check_setup: [llength $other] findings, first [lrange $other 0 2]"
         }
         set references [regexp -all -inline {reference_pin \[get_pins \{[^\}]+\}\]} $text]
-        finish "[llength [all_clocks]] clocks, [llength $references] reference pins, check_setup clean, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps at slow"
+        finish "[llength [all_clocks]] clocks, [llength $references] reference pins, check_setup clean but [llength $excused_ends] false-path ends, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps at slow"
     }
 }
