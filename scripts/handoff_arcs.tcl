@@ -17,9 +17,11 @@ set tiles      {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 # ------------------------------------------------------------------------------
 # Both levels linked flat, as the Liberty was written
 # ------------------------------------------------------------------------------
-# The layouts and parasitics are those that the views were written from, and
-# the constraints are read as the view writer read them: flow mode, clocks
-# propagated, no driving cell.
+# The layouts and parasitics are those that the views were written from. The
+# boundary is the view writer's: the clocks of the flow mode, propagated, the
+# derates and output load of constraints/rme_top.sdc, no driving cell and no
+# uncertainty. The port budgets are not read, since each port is timed from
+# the clock port's edge below.
 read_kit_liberty $corner [dict create $corner [list $kit_lib_dir/fakeram7_256x256.lib]]
 read_verilog $build_root/rme_tile/final/final.v
 read_verilog $build_root/rme_top/final/final.v
@@ -29,66 +31,60 @@ foreach tile $tiles {
     read_spef -path $tile $build_root/rme_tile/final/final.spef
 }
 
-set ::block_view       1
-set ::clock_tree_built 1
-read_sdc constraints/rme_top.sdc
-
-# The view writer leaves the uncertainty out of its arcs.
-set_clock_uncertainty -setup 0 [all_clocks]
-set_clock_uncertainty -hold  0 [all_clocks]
+create_clock -name clk  -period 889.0  [get_ports clk]
+create_clock -name pclk -period 5000.0 [get_ports pclk]
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_load 10 [all_outputs]
 
 # ------------------------------------------------------------------------------
 # Arcs of each port
 # ------------------------------------------------------------------------------
-# An input's setup is what the port's data may arrive after the clock port's
-# edge and still meet the worst register: the capture edge less the slack less
-# the port's own arrival. Its hold is the port's arrival less the hold slack.
-# An output's arcs are the latest and earliest arrival from the clock's edge.
-proc first_arrival {path_end} {
-    get_property [lindex [get_property $path_end points] 0] arrival
+# Each port is timed from or to the clock port's own edge: its budget is
+# replaced by a delay of 0 on clk, with no reference pin. An input's setup arc
+# is then the period less the setup slack and its hold arc the negative hold
+# slack; an output's latest and earliest arrival are the period less the setup
+# slack and the hold slack. Only the slack of each path is read, since reading
+# a path's points crashed the timer.
+proc worst {arguments} {
+    set path_end [find_timing_paths {*}$arguments -group_path_count 1]
+    if {![llength $path_end]} { return "" }
+    set slack [get_property $path_end slack]
+    if {abs($slack) > 1e20} { return "" }
+    return $slack
 }
 
-proc last_arrival {path_end} {
-    get_property [lindex [get_property $path_end points] end] arrival
-}
-
+set clock  [get_clocks clk]
+set period [get_property $clock period]
 set channel [open $output w]
 puts $channel "port\tarc\tclock\tps"
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {[llength [get_clocks -quiet $name]]} continue
+    # The pclk ports are left out, since their flat paths crashed the timer,
+    # and so are the resets and scan ports, whose bounds are exceptions.
+    if {[string match apb_* $name] || [string match scan_* $name] || $name in {irq rst_n preset_n}} continue
     puts "handoff-arcs: $name"
     flush stdout
-    flush $channel
-    # The pclk ports are left out: reading the hold path of apb_psel crashed
-    # the timer, with or without the search bound to pclk.
-    if {[string match apb_* $name] || $name eq "irq"} continue
-    set own [get_clocks clk]
     if {[get_property $port direction] eq "input"} {
-        set setup [find_timing_paths -from $port -to $own -path_delay max -group_path_count 1]
-        set hold  [find_timing_paths -from $port -to $own -path_delay min -group_path_count 1]
-        foreach {arc path_end} [list setup $setup hold $hold] {
-            if {![llength $path_end] || [get_property $path_end endpoint_clock] eq ""} continue
-            set clock [get_full_name [get_property $path_end endpoint_clock]]
-            set slack [get_property $path_end slack]
-            if {abs($slack) > 1e20} continue
-            set start [first_arrival $path_end]
-            if {$arc eq "setup"} {
-                set period [get_property [get_clocks $clock] period]
-                puts $channel [format "%s\tsetup\t%s\t%.2f" $name $clock [expr {$period - $slack - $start}]]
-            } else {
-                puts $channel [format "%s\thold\t%s\t%.2f" $name $clock [expr {$start - $slack}]]
-            }
-        }
+        set_input_delay 0 -clock clk $port
+        set setup [worst [list -from $port -to $clock -path_delay max]]
+        set hold  [worst [list -from $port -to $clock -path_delay min]]
+        if {$setup ne ""} { puts $channel [format "%s\tsetup\tclk\t%.2f" $name [expr {$period - $setup}]] }
+        if {$hold ne ""}  { puts $channel [format "%s\thold\tclk\t%.2f" $name [expr {-$hold}]] }
     } else {
-        set late  [find_timing_paths -from $own -to $port -path_delay max -group_path_count 1]
-        set early [find_timing_paths -from $own -to $port -path_delay min -group_path_count 1]
-        foreach {arc path_end} [list late $late early $early] {
-            if {![llength $path_end] || [get_property $path_end startpoint_clock] eq ""} continue
-            set clock [get_full_name [get_property $path_end startpoint_clock]]
-            puts $channel [format "%s\t%s\t%s\t%.2f" $name $arc $clock [last_arrival $path_end]]
-        }
+        set_output_delay 0 -clock clk $port
+        set late  [worst [list -from $clock -to $port -path_delay max]]
+        set early [worst [list -from $clock -to $port -path_delay min]]
+        if {$late ne ""}  { puts $channel [format "%s\tlate\tclk\t%.2f" $name [expr {$period - $late}]] }
+        if {$early ne ""} { puts $channel [format "%s\tearly\tclk\t%.2f" $name $early] }
     }
+    flush $channel
 }
 close $channel
 puts "handoff-arcs: $corner flat arcs in $output"
