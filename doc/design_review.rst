@@ -63,7 +63,7 @@ description lists were run in the simulator on the RTL as built, and all eleven 
        only before a third map's drain, and a missing word only at frame step 0, so neither has other
        positions. The sign-off command's gate simulation, which runs every testbench run on the
        synthesized and the final netlist with the kit's SRAM model, passed at both levels with the
-       nine runs of run R6 (run). It has not yet run ``+test=positions`` and ``+test=tail``.
+       nine runs of run R6 and with all eleven runs of run R7 (run).
    * - R2
      - s- = 0, s0 = 10, s+ = 8 has its vertex at +1.33 quarter cells, but n = s- - s+ gave q = -1. A
        model written from the same text would agree with the RTL.

@@ -38,10 +38,13 @@ def main():
         text = cut_group(text, "timing_type : setup_rising;")
         count, note = 1, "the first setup arc removed"
     elif kind == "arcs":
-        at = text.index("timing_type : setup_rising;")
+        # A stream port, since the comparison leaves the pclk, scan and reset
+        # ports out.
+        pin = re.compile(r'pin\("(?:s_feat|m_res)_\w+').search(text)
+        at = text.index("timing_type : setup_rising;", pin.start())
         match = re.compile(r'values\("(-?[\d.]+)').search(text, at)
         text = text[:match.start(1)] + f"{float(match.group(1)) + 100:.2f}" + text[match.end(1):]
-        count, note = 1, "the first setup arc 100 ps later"
+        count, note = 1, f"the first setup arc of a stream port ({pin.group(0)[5:]}) 100 ps later"
     elif kind == "netlist":
         text, count = re.subn(r"\nendmodule", "\n TAPCELL_ASAP7_75t_L TAP_broken ();\nendmodule", text, count=1)
         note = "a tap cell added"
