@@ -7,7 +7,7 @@ table lists every run with the stage it reached. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
 uncertainty; before the clock tree the clocks are ideal and hold is shown
 only for reference. Overflow and DRC count are empty until a run reaches
-global and detailed routing. The timing of R1 to R6 is the sign-off
+global and detailed routing. The timing of R1 to R7 is the sign-off
 command's, on extracted parasitics (setup at SS, hold at FF); the overflow is
 the number of gcell edges over capacity at global routing, and the area is
 the standard cells' without fill, with the tiles and SRAMs at the top.
@@ -28,6 +28,8 @@ R3   feb402c  rme_top   routed      +22.8     0         +13.7      1         0
 R4   9ae774e  rme_top   routed      +47.6     0         +6.2       6         0
 R5   299720a  rme_top   routed      +43.9     0         +13.6      2         0    75,517
 R6   ce4cbe7  rme_top   routed      +43.9     0         +13.6      2         0    75,517
+R7   80bb99c  rme_tile  routed      +29.1     0         +11.9      0         0    3,470
+R7   80bb99c  rme_top   routed      +43.9     0         +13.6      2         0    75,517
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 
 Records
@@ -57,3 +59,9 @@ The records are listed in the order of the runs.
   signed off again, and the bench's time on an idle machine.
 * ``lane-check.rst``: the lane check in the gaps and workload runs, its
   faults, and the better tests of three mutants.
+* ``covers-r1-r12.rst``: the bench runs ``positions`` and ``tail`` for the
+  design review's covers of R1 and R12.
+* ``handoff.rst``: the first hand-off views of both levels and their
+  read-backs.
+* ``r7-closure.rst``: run R7, both levels signed off with the outline goals,
+  and run R8, the release run, which had not ended at the top.
