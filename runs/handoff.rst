@@ -76,16 +76,16 @@ The standalone SDC of the tile's functional mode gives the same +29.1 ps of
 setup at SS as run R2. The generator found the following mean arrivals of the
 clocks and chose these reference pins.
 
-========  =====  ========  ==========  ========  ===================================================
-Level     Mode   Clock     SS (ps)     TT / FF   Reference pin
-========  =====  ========  ==========  ========  ===================================================
-rme_tile  func   clk       172.2       126.6 / 101.0  ``g_row[0].u_slice.g_entry[10].entry_q[0]$_SDFF_PP0_/CLK``
-rme_tile  shift  clk       173.0       126.6 / 99.8   ``g_row[1].u_slice.offset_q[1]$_DFFE_PP_/CLK``
-rme_top   func   clk       495.5       372.2 / 301.3  ``u_postproc.u_peak.left_score[13]$_DFF_P_/CLK``
-rme_top   func   pclk      109.3       80.5 / 64.1    ``u_apb_bridge.write_data[7]$_DFF_P_/CLK``
-rme_top   shift  clk       490.2       367.1 / 296.1  ``u_loader.queue_sbase[1][12]$_DFFE_PP_/CLK``
-rme_top   shift  pclk      111.0       81.7 / 64.9    ``u_apb_bridge.u_sync_status.stable$_DFF_P_/CLK``
-========  =====  ========  ==========  ========  ===================================================
+========  =====  =====  =======  =======  =======  =================================================
+Level     Mode   Clock  SS (ps)  TT (ps)  FF (ps)  Reference pin
+========  =====  =====  =======  =======  =======  =================================================
+rme_tile  func   clk    172.2    126.6    101.0    ``g_row[0].u_slice.g_entry[10].entry_q[0]$_SDFF_PP0_/CLK``
+rme_tile  shift  clk    173.0    126.6    99.8     ``g_row[1].u_slice.offset_q[1]$_DFFE_PP_/CLK``
+rme_top   func   clk    495.5    372.2    301.3    ``u_postproc.u_peak.left_score[13]$_DFF_P_/CLK``
+rme_top   func   pclk   109.3    80.5     64.1     ``u_apb_bridge.write_data[7]$_DFF_P_/CLK``
+rme_top   shift  clk    490.2    367.1    296.1    ``u_loader.queue_sbase[1][12]$_DFFE_PP_/CLK``
+rme_top   shift  pclk   111.0    81.7     64.9     ``u_apb_bridge.u_sync_status.stable$_DFF_P_/CLK``
+========  =====  =====  =======  =======  =======  =================================================
 
 3. Faults
 =========
