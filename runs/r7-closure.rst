@@ -46,13 +46,13 @@ SIGNOFF_OPTIONS=--release``.
   100 % of lines and branches. The lock check was not applicable: the clone
   stood outside the project's own folder, where no lock file lies to compare
   with.
-* ``rme_top``: at landing the run had not ended. Every check that it had
+* ``rme_top``: at landing the run had not ended. All 24 checks that had
   finished passed: size, structure, design, equiv, bench (eleven runs),
-  coverage, crossings, rtl, gatesim (eleven runs on both netlists), placement,
-  mutants, grid, electrical, parasitics, slack, corners, drc and lvs. Power,
-  macros, ir, routing, exceptions, constrained, clocks, sdc, levels, goals and
-  record had not printed, and the own checks and ``make handoff`` had not
-  started. The run was stopped with the session.
+  coverage, crossings, rtl, gatesim (eleven runs on both netlists),
+  placement, mutants, grid, electrical, parasitics, slack, corners, drc, lvs,
+  macros, power, exceptions, clocks, constrained and sdc. The ir, routing,
+  levels, goals and record items had not printed, and the own checks and
+  ``make handoff`` had not started. The run was stopped with the session.
 
 Parts of the hand-off were built in the same clone beside the run, from its
 final layouts: the top's Liberty at three corners, the standalone SDC of both
