@@ -55,6 +55,9 @@ proc link_netlist {netlist corner_names} {
     }
     quiet "linking $netlist" [list read_verilog $netlist]
     quiet "linking $netlist" [list link_design $level]
+
+    # An unlinked master leaves cells that later queries can't read
+    if {[llength $::faults]} { finish "" }
 }
 
 # A master with supply pins alone (tap, fill, decap). The kit gives these no
