@@ -70,7 +70,8 @@ and no rows in it and draws no wires on M1 to M7 in it. Only the block's M8 and 
 The monitor can therefore use M1 to M7 inside the square. Its wires must leave through the south edge of the
 block on M7 or below, because the mesh covers the whole die on M8 and M9. The floorplan and scan check holds
 the routed top to these rules (``keep_out_blockages``, ``keep_out_cells`` and ``keep_out_wires``), and it
-passed with no rule failed in runs R5 and R6.
+passed with no rule failed in runs R5, R6 and R9. The LEF abstract of release run R9 leaves the square open
+on M1 to M7 and obstructed on M8 and M9, as its read-back in KLayout found.
 
 3. Pins
 =======
@@ -413,11 +414,11 @@ The files are rebuilt from a clean checkout with two commands, with the tools th
 
 ``make signoff`` builds both levels from the RTL to their merged GDS, runs the whole sign-off run on the tile
 and then on the top, and runs the project's checks on the final layouts. It must end with SIGNOFF PASS at both
-levels and ``0 failed``. In run R6 the top's sign-off run alone took 72 minutes at six jobs on an idle
-machine. ``make handoff`` then writes the files of section 10.1 from those layouts and sign-off runs. A single
-file is not rebuilt alone, because each must come from the signed-off layout. A change to the RTL, the
-constraints or the flow therefore needs both commands again, and the manifest names the commit and the run
-that a set of files belongs to.
+levels and ``0 failed``. In the release run R9 the rebuild to both GDS took 7 minutes, the top's sign-off
+run 2 h 24 min at ten jobs and the own checks 44 minutes. ``make handoff`` then writes the files of section
+10.1 from those layouts and sign-off runs. A single file is not rebuilt alone, because each must come from
+the signed-off layout. A change to the RTL, the constraints or the flow therefore needs both commands again,
+and the manifest names the commit and the run that a set of files belongs to.
 
 11. Not checked
 ===============
@@ -429,4 +430,3 @@ The following was not analysed or is not on record:
 - DRC outside the 360 windows of run R5, and DRC and LVS with the memory layouts merged,
 - clock periods other than 889 ps for ``clk`` and 5 ns for ``pclk`` in the simulations,
 - the mean clock arrivals and the lengths of the scan chains, which sections 5.1 and 6 say how to obtain,
-- whether the LEF abstract leaves the keep-out open on M1 to M7, which a read-back of the hand-off LEF gives.

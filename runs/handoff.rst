@@ -145,3 +145,8 @@ d8cd81f, 0b1b854), and tried on the layouts of the release run R8.
 * The view writer warns that ``write_timing_model`` leaves out path
   exceptions with ``-through`` or ``-to``, so the top's view of the scan and
   reset ports may be too tight.
+
+Run R9, the release run, then ran ``make handoff`` as one target on a whole
+sign-off run that ended SIGNOFF PASS at both levels. It wrote the manifest and
+ran the top's netlist and SPEF read-backs, and the netlist fault now fails on
+its own message (``runs/r9-release.rst``).
