@@ -166,7 +166,15 @@ sdc      output delays removed            ``sdc FAIL check_setup: 101 findings``
 netlist  a tap cell added to the copy     ``netlist FAIL linking ... module TAPCELL_ASAP7_75t_L not found``
 =======  ===============================  ==================================================================
 
-6. Open
+6. CI
+=====
+
+``.ci/run`` on a clean clone of 2071400 (this record without its last
+pending row), with an empty HOME and four threads, on a machine with no other
+run: 10 passed, 0 failed, 1,393 s. The function steps took 391 s (tile) and
+596 s (top). That is over the 20 minutes that CI aims at.
+
+7. Open
 =======
 
 * The bench's eleven runs take 65 s to 81 s on this machine, against 40 s
@@ -176,6 +184,7 @@ netlist  a tap cell added to the copy     ``netlist FAIL linking ... module TAPC
 * At the release commit the netlist read-back's fault fails on a script
   error after the link warning. Commit ad66759, after the release, makes it
   fail on its own message (section 5).
+* CI takes 23 minutes, over its 20-minute aim (section 6).
 * The top's supply pins are on M9 alone. ``write_timing_model`` leaves out
   exceptions with ``-through`` or ``-to``, and the arc comparison leaves out
   the pclk, scan and reset ports.
