@@ -477,36 +477,54 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_DIR)/arcs/flat_slow.tsv $(HANDOFF_DIR)/arcs/
 # ==============================================================================
 # Continuous integration
 # ==============================================================================
-# `make ci` runs every step below in turn, goes on past a failed one and ends
-# with the line "N passed, M failed". Each step has its own target (ci-STEP)
-# and log under $(CI_DIR)/logs. MUTANTS=0 leaves the mutant check out of the
-# function steps.
+# `make ci` runs the steps below in three lanes, goes on past a failed step and
+# ends with the line "N passed, M failed". The function steps of the two levels
+# write only their own sign-off folders, so each has a lane of its own; the
+# flow steps share the build folder and run in turn in the third. With
+# CI_PARALLEL=0 the lanes run one after another. Each step has its own target
+# (ci-STEP) and log under $(CI_DIR)/logs. MUTANTS=0 leaves the mutant check
+# out of the function steps.
 
 CI_DIR       := $(BUILD)/ci
 CI_FAULTS    := $(CI_DIR)/faults
+CI_PARALLEL  ?= 1
 MUTANTS      ?= 1
 EQUIV_BUDGET ?= 1200
 
 comma     := ,
 CI_CHECKS := lock,design,bench,coverage$(if $(filter 1 yes on true,$(MUTANTS)),$(comma)mutants)
-CI_STEPS  := function-tile function-top flow-tile flow-faults equiv-tile early-tile early-top \
-             floorplan-tile floorplan-top scan-shift
+CI_LANES  := function-top function-tile \
+             flow-tile,flow-faults,equiv-tile,early-tile,early-top,floorplan-tile,floorplan-top,scan-shift
+CI_STEPS  := $(subst $(comma), ,$(CI_LANES))
 
+# Each step's line goes to the screen as it ends and to its lane's file, which
+# the summary reads back in lane order.
 ci:
 	@mkdir -p $(CI_DIR)/logs
-	@rm -f $(CI_DIR)/summary.txt
-	@passed=0; failed=0; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	    log=$(CI_DIR)/logs/$$step.log; start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory ci-$$step > $$log 2>&1; then \
-	        verdict=PASS; passed=$$((passed + 1)); \
-	    else \
-	        verdict=FAIL; failed=$$((failed + 1)); \
-	    fi; \
-	    printf '%-4s  %-15s %5d s  %s\n' $$verdict $$step $$(($$(date +%s) - start)) $$log; \
-	    if [ $$verdict = FAIL ]; then tail -n 30 $$log | sed 's/^/      /'; fi; \
+	@rm -f $(CI_DIR)/summary.txt $(CI_DIR)/lane-*.txt
+	@begin=$$(date +%s); lane=0; \
+	run_lane() { \
+	    for step in $$(echo $$2 | tr ',' ' '); do \
+	        log=$(CI_DIR)/logs/$$step.log; start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory ci-$$step > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	        printf '%-4s  %-15s %5d s  %s\n' $$verdict $$step $$(($$(date +%s) - start)) $$log \
+	            | tee -a $(CI_DIR)/lane-$$1.txt; \
+	    done; \
+	}; \
+	for steps in $(CI_LANES); do \
+	    lane=$$((lane + 1)); \
+	    if [ "$(CI_PARALLEL)" = 1 ]; then run_lane $$lane $$steps & else run_lane $$lane $$steps; fi; \
 	done; \
+	wait; \
 	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
+	passed=$$(cat $(CI_DIR)/lane-*.txt | grep -c '^PASS'); \
+	failed=$$(cat $(CI_DIR)/lane-*.txt | grep -c -v '^PASS'); \
+	if [ $$((passed + failed)) -ne $(words $(CI_STEPS)) ]; then \
+	    echo "ci: $$((passed + failed)) of $(words $(CI_STEPS)) steps reported"; failed=$$((failed + 1)); \
+	fi; \
+	for log in $$(cat $(CI_DIR)/lane-*.txt | grep -v '^PASS' | awk '{print $$NF}'); do \
+	    echo "$$log:"; tail -n 30 $$log | sed 's/^/      /'; \
+	done; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
 
