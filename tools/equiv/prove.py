@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -21,13 +22,14 @@ def stop(message):
     sys.exit(5)
 
 
-def kit_liberty():
+def kit_liberty(macros):
     lib_dir = os.path.join(os.environ["PLATFORM_DIR"], "lib", "NLDM")
     files = []
     for flavour in ("LVT", "RVT", "SLVT"):
         for group, date in (("INVBUF", "220122"), ("SIMPLE", "211120"), ("AO", "211120"), ("OA", "211120")):
             files.append(f"{lib_dir}/asap7sc7p5t_{group}_{flavour}_SS_nldm_{date}.lib.gz")
         files.append(f"{lib_dir}/asap7sc7p5t_SEQ_{flavour}_SS_nldm_220123.lib")
+    files += [os.path.abspath(name) for name in macros]
     missing = [name for name in files if not os.path.isfile(name)]
     if missing:
         stop(f"missing library {missing[0]}")
@@ -76,15 +78,49 @@ def break_netlist(text):
     return text[:match.start()] + f"{match.group(1)}BUFx2_{match.group(2)}{match.group(3)}" + text[match.end():]
 
 
+# The XOR2 or XNOR2 nearest the input of one register takes the other
+# function, so that register loads the complement of its value.
+def break_register(text, register):
+    cells = list(re.finditer(r"^(\s*)(\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", text, re.M | re.S))
+    drivers = {}
+    for cell in cells:
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", cell.group(4)):
+            if pin in ("Y", "CON", "SN", "QN", "Q"):
+                drivers[net.strip()] = cell
+    name = "\\" + register
+    flop = next((cell for cell in cells if cell.group(3).strip().startswith(name)), None)
+    if not flop:
+        stop(f"no register {register} to break")
+    data = re.search(r"\.D\(([^()]*)\)", flop.group(4))
+    queue = [data.group(1).strip()] if data else []
+    seen = set()
+    while queue:
+        cell = drivers.get(queue.pop(0))
+        if not cell or cell.start() in seen or cell.group(2).startswith(("DFF", "ICG")):
+            continue
+        seen.add(cell.start())
+        swapped = re.sub(r"^X(N?)OR2", lambda found: "XOR2" if found.group(1) else "XNOR2", cell.group(2))
+        if swapped != cell.group(2):
+            print(f"equiv: breaking {cell.group(3).strip()} ({cell.group(2)} to {swapped}) before {register}", flush=True)
+            return text[:cell.start(2)] + swapped + text[cell.end(2):]
+        queue += [net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", cell.group(4))
+                  if pin not in ("Y", "CON", "SN")]
+    stop(f"no XOR2 or XNOR2 before {register} to break")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--blackbox", action="append", default=[], help="module compared at its pins")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty view of a macro")
+    parser.add_argument("--compare-scan-outputs", action="store_true", help="for a netlist from before scan stitching")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=1200, help="wall seconds")
     parser.add_argument("--break", dest="broken", action="store_true")
+    parser.add_argument("--break-register", metavar="NAME")
     parser.add_argument("rtl", nargs="+")
     options = parser.parse_args()
 
@@ -102,8 +138,9 @@ def main():
         if os.path.exists(os.path.join(work, name)):
             os.remove(os.path.join(work, name))
 
-    liberty = kit_liberty()
+    liberty = kit_liberty(options.lib)
     clocks = options.clock or ["clk"]
+    removed = [] if options.compare_scan_outputs else SCAN_OUTPUTS
 
     # ----------------------------------------------------------------------------
     # Reference
@@ -112,7 +149,9 @@ def main():
                "-o", os.path.join(inputs, "ref.v"), "--findings", os.path.join(inputs, "ref.findings")]
     for name in liberty:
         command += ["--lib", name]
-    for port in SCAN_OUTPUTS:
+    for module in options.blackbox:
+        command += ["--blackbox", module]
+    for port in removed:
         command += ["--remove-port", port]
     status = run(command + [os.path.abspath(name) for name in options.rtl], os.path.join(work, "ref.log"))
     if status != 0:
@@ -120,17 +159,24 @@ def main():
 
     with open(os.path.join(inputs, "ref.findings")) as stream:
         findings = [line.split()[0] for line in stream if line.strip() and not line.startswith("/*")]
-    doubtful = sorted(set(findings) & {"x", "z", "undriven", "latch", "full_case", "parallel_case", "stop"})
+    doubtful = sorted(set(findings) & {"z", "undriven", "latch", "full_case", "parallel_case", "stop"})
     if doubtful:
         stop(f"the reference has findings {doubtful}, see {inputs}/ref.findings")
+
+    # An x of the reference, such as the default of a selection that covers
+    # every case, stays free, so a pass holds for every value that it may take.
+    if "x" in findings:
+        print(f"equiv: the reference holds x, compared as free, see {inputs}/ref.findings", flush=True)
 
     # ----------------------------------------------------------------------------
     # Netlist copy and job
     # ----------------------------------------------------------------------------
     with open(options.netlist) as stream:
-        text = drop_outputs(stream.read(), options.top, SCAN_OUTPUTS)
+        text = drop_outputs(stream.read(), options.top, removed) if removed else stream.read()
     if options.broken:
         text = break_netlist(text)
+    if options.break_register:
+        text = break_register(text, options.break_register)
     with open(os.path.join(inputs, "net.v"), "w") as stream:
         stream.write(text)
 
@@ -155,6 +201,16 @@ def main():
     with open("eqcheck.out") as stream:
         verdicts = [line.strip() for line in stream if "Verdict:" in line]
     print(verdicts[-1] if verdicts else f"equiv: no verdict, see {work}/eqcheck.out")
+    if os.path.exists("report.json"):
+        with open("report.json") as stream:
+            report = json.load(stream)
+        comparison = report.get("comparison", {})
+        counted = report.get("counted", {})
+        print(f"equiv: {comparison.get('compare_points_compared', 0)} compare points "
+              f"({counted.get('outputs_compared', 0)} outputs and {counted.get('box_pins_compared', 0)} block pins "
+              f"among them), "
+              f"{comparison.get('differences_found', 0)} differences, "
+              f"{report.get('resources', {}).get('wall_s', 0):.1f} s", flush=True)
     if status is None:
         print(f"equiv: timed out after {options.budget + 300} s")
         return 2
