@@ -347,6 +347,26 @@ lane-check:
 .PHONY: lane-check
 
 # ==============================================================================
+# Equivalence of the top
+# ==============================================================================
+# The top's synthesized netlist against its RTL, with the tiles and SRAMs
+# compared at their pins. The scan outputs are compared too, since no chain is
+# stitched yet. EQUIV_BREAK=1 proves a copy in which the XOR2 or XNOR2 nearest
+# the input of EQUIV_FAULT takes the other function, so the check must fail.
+EQUIV_DIR        := $(BUILD)/equiv
+EQUIV_TOP_BUDGET ?= 600
+EQUIV_BREAK      ?=
+EQUIV_FAULT      ?= u_postproc.u_window.loss_low_4[16]
+
+equiv-top: EQUIV_BUDGET = $(EQUIV_TOP_BUDGET)
+equiv-top: $(BUILD)/rme_top/synth/synth.v
+	$(call prove_equivalence,rme_top,$<,$(EQUIV_DIR)/rme_top$(if $(EQUIV_BREAK),_break),--blackbox rme_tile \
+	    $(addprefix --lib ,$(filter-out $(TILE_VIEWS)/%,$(SYNTH_LIBS_rme_top))) --clock clk --clock pclk \
+	    --compare-scan-outputs $(if $(EQUIV_BREAK),--break-register '$(EQUIV_FAULT)'))
+
+.PHONY: equiv-top
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 # `make signoff` builds both levels to their merged GDS, runs the sign-off
@@ -356,7 +376,7 @@ lane-check:
 SIGNOFF         ?= signoff
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_OPTIONS ?=
-OWN_CHECKS      := flat-timing clock-skew reset-states scan-shift lane-check
+OWN_CHECKS      := flat-timing clock-skew reset-states scan-shift lane-check equiv-top
 SIGNOFF_LOGS    := $(BUILD)/signoff-logs
 
 signoff: $(foreach level,rme_tile rme_top,$(BUILD)/$(level)/final/final.gds) views-tile
@@ -652,6 +672,7 @@ help:
 	@echo "clock-skew         core-domain clock skew, flat and in the tile alone"
 	@echo "reset-states       four-state simulation through reset, RTL and netlists"
 	@echo "lane-check         lane freeze and operand latency in the RTL testbench"
+	@echo "equiv-top          proof of the top's synthesized netlist against its RTL"
 	@echo "handoff            GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, read back"
 	@echo "scan-shift         shift simulation of the placed levels' scan chains (-tile, -top)"
 	@echo "readme-pictures    pictures of both levels, placed and final, into doc/images"
