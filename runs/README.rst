@@ -69,3 +69,5 @@ The records are listed in the order of the runs.
   and run R8, the release run, which had not ended at the top.
 * ``r9-release.rst``: run R9, release 1.0, both levels signed off at the
   release bars on one clean rebuild, and the hand-off views.
+* ``equiv-top.rst``: the top's synthesized netlist proved equal to its RTL,
+  the window's products included, and the fault that the proof must fail on.
