@@ -23,6 +23,8 @@ def stop(message):
 
 
 def kit_liberty(macros):
+    if not os.environ.get("PLATFORM_DIR"):
+        stop("PLATFORM_DIR is not set")
     lib_dir = os.path.join(os.environ["PLATFORM_DIR"], "lib", "NLDM")
     files = []
     for flavour in ("LVT", "RVT", "SLVT"):
@@ -206,10 +208,10 @@ def main():
             report = json.load(stream)
         comparison = report.get("comparison", {})
         counted = report.get("counted", {})
+        differences = comparison.get("differences_found", 0)
         print(f"equiv: {comparison.get('compare_points_compared', 0)} compare points "
               f"({counted.get('outputs_compared', 0)} outputs and {counted.get('box_pins_compared', 0)} block pins "
-              f"among them), "
-              f"{comparison.get('differences_found', 0)} differences, "
+              f"among them), {differences} difference{'' if differences == 1 else 's'}, "
               f"{report.get('resources', {}).get('wall_s', 0):.1f} s", flush=True)
     if status is None:
         print(f"equiv: timed out after {options.budget + 300} s")
