@@ -6,9 +6,9 @@ The sign-off command's rtl check of ``rme_top`` has passed since R5 with the
 note "not a full proof: 95 of 24239 compare points rest on 20000 random
 cycles". A whole sign-off run of the top on the synthesized netlist of R9's
 layout (SHA-256 7ae923ec...) lists the 95 points in its rtl folder, all of
-them registers of the cosine window ``u_postproc.u_window``. They are bits of the partial
-products of its multiplier slices and of the sums after them, as the
-following table shows.
+them registers of the cosine window ``u_postproc.u_window``. They are bits
+of the partial products of its multiplier slices and of the sums after
+them, as the following table shows.
 
 =====================================  ====  ==================================
 Registers                              Bits  Content
@@ -48,9 +48,11 @@ parts. Its summary lines read as follows.
    equiv: 3440 compare points (110 outputs and 3075 block pins among them), 0 differences, 6.4 s
    equiv: exit 0 (equivalent)
 
-The x of the reference are the defaults of its case selections. They stay
-free, so the pass holds for any value they take. The two checks are
-compared in the following table. The compare points are counted in
+The same command passed alike on commit dafc097, whose script differs in
+its summary line and in the exit of a proof without ``PLATFORM_DIR``. The x
+of the reference are the defaults of its case selections. They stay free,
+so the pass holds for any value they take. The two checks are compared in
+the following table. The compare points are counted in
 different ways, because the sign-off command pairs every register and the
 own check compares ports and block pins.
 
