@@ -458,14 +458,17 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
-# Flat timing of the top's ports, with the layouts that the views came from.
+# Flat timing of the top's ports, with the layouts that the views came from,
+# at SS and FF: the scan ports in shift mode, the others in func mode.
+HANDOFF_ARCS := $(foreach corner,slow fast,$(foreach mode,func shift,$(HANDOFF_DIR)/arcs/flat_$(corner)_$(mode).tsv))
+
 $(HANDOFF_DIR)/arcs/flat_%.tsv: $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final/final.odb) \
 		constraints/rme_top.sdc scripts/handoff_arcs.tcl
 	@mkdir -p $(@D)
-	BUILD_ROOT=$(BUILD) HANDOFF_CORNER=$* HANDOFF_OUT=$@ $(call timer,scripts/handoff_arcs.tcl,$(@D)/flat_$*.log) || \
-	    { tail -n 5 $(@D)/flat_$*.log; rm -f $@; exit 1; }
+	BUILD_ROOT=$(BUILD) HANDOFF_CORNER=$(word 1,$(subst _, ,$*)) HANDOFF_MODE=$(word 2,$(subst _, ,$*)) HANDOFF_OUT=$@ \
+	    $(call timer,scripts/handoff_arcs.tcl,$(@D)/flat_$*.log) || { tail -n 5 $(@D)/flat_$*.log; rm -f $@; exit 1; }
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_DIR)/arcs/flat_slow.tsv $(HANDOFF_DIR)/arcs/flat_fast.tsv
+handoff: $(HANDOFF_FILES) $(HANDOFF_ARCS)
 	python3 scripts/handoff_readback.py --folder $(HANDOFF_DIR) --build $(BUILD) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --klayout-python $(KLAYOUT_PYTHON) --timer $(TIMER) \
 	    --load $(HANDOFF_LOAD) --derate $(HANDOFF_DERATE) --breaks "$(HANDOFF_BREAK)" --break-level $(HANDOFF_BREAK_LEVEL)

@@ -82,15 +82,19 @@ def liberty_arcs(path, cell_name, load):
             pins += [child for child in bus[3] if child[0] == "pin"]
     arcs = {}
     for pin in pins:
+        # A timer adds the output pin's own capacitance, the block's wire to
+        # the pin, to the load on the net, and the tables count from it.
+        own = float(pin[2].get("capacitance", 0.0)) if pin[2].get("direction") == "output" else 0.0
         for timing in pin[3]:
             if timing[0] != "timing":
                 continue
             kind = timing[2].get("timing_type")
+            clock = timing[2].get("related_pin")
             tables = {child[0]: child for child in timing[3]}
             if kind in ("setup_rising", "hold_rising"):
                 value = max(numbers(tables[name][2]["values"])[0][0]
                             for name in ("rise_constraint", "fall_constraint") if name in tables)
-                arcs[(pin[1][0], kind.split("_")[0])] = (value, 0.0)
+                arcs[(pin[1][0], kind.split("_")[0], clock)] = (value, 0.0)
             elif kind == "rising_edge":
                 side = "early" if "sdf_cond" in timing[2] else "late"
                 results = []
@@ -101,16 +105,16 @@ def liberty_arcs(path, cell_name, load):
                     template = templates.get(table[1][0], {})
                     loads = [float(value) for value in
                              (table[2].get("index_2") or template["index_2"])[0].split(",")]
-                    results.append(interpolate(loads, numbers(table[2]["values"])[0], load))
+                    results.append(interpolate(loads, numbers(table[2]["values"])[0], load + own))
                 pick = max if side == "late" else min
-                arcs[(pin[1][0], side)] = pick(results)
+                arcs[(pin[1][0], side, clock)] = pick(results)
     return arcs
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--flat", required=True)
+    parser.add_argument("--flat", nargs="+", required=True)
     parser.add_argument("--cell", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--load", type=float, required=True)
@@ -124,44 +128,58 @@ def main():
         print(f"handoff: {options.cell} arcs {options.corner} FAIL Liberty not read: {error}")
         sys.exit(1)
 
-    # Tolerance of each arc: the view is written without the OCV derate, so
-    # the flat early and late arcs lie one derate below and above it (5 % of
-    # the view's own arc), plus the linear step between the table's load
-    # points and the table's rounding to 0.01 ps. A further 1 ps is not
-    # derived: on the layout of run R6 the worst late arc, m_res_tdata[63],
-    # lay 0.3 ps beyond the derived bound, so the margin covers what the
+    # Tolerance of each arc: the clock-to-output arcs are written without the
+    # OCV derate, so the flat early and late arcs lie one derate below and
+    # above them (5 % of the view's own arc), and the setup and hold arcs get
+    # the same allowance. To that come the linear step between the table's
+    # load points and the table's rounding to 0.01 ps. A further 1 ps is not
+    # derived: on the layout of run R6 the worst late arc, m_res_tdata[63], lay
+    # 0.3 ps beyond the derived bound, so the margin covers what the
     # derivation leaves out (the derate's effect on slews, for one).
     worst = None
     compared = 0
+    clocks = {}
     faults = []
-    with open(options.flat) as handle:
-        rows = [line.rstrip("\n").split("\t") for line in handle][1:]
+    rows = []
+    for path in options.flat:
+        with open(path) as handle:
+            rows += [line.rstrip("\n").split("\t") for line in handle][1:]
     if not rows:
         faults.append("no flat arcs")
+
+    def skipped(port):
+        return any(re.fullmatch(pattern, port) for pattern in options.skip)
+
+    flat_keys = {(port, arc, clock) for port, arc, clock, _ in rows}
+    for key in sorted(arcs):
+        if key not in flat_keys and not skipped(key[0]):
+            faults.append(f"{key[0]} {key[1]} on {key[2]} has no flat arc")
     for port, arc, clock, value in rows:
-        if any(re.fullmatch(pattern, port) for pattern in options.skip):
+        if skipped(port):
             continue
         flat = float(value)
-        key = (port, arc)
+        key = (port, arc, clock)
         if key not in arcs:
-            faults.append(f"{port} {arc} missing from the Liberty")
+            faults.append(f"{port} {arc} on {clock} missing from the Liberty")
             continue
         model, bound = arcs[key]
         tolerance = options.derate * abs(model) + bound + 1.0 + 0.01
         difference = model - flat
         compared += 1
+        clocks[clock] = clocks.get(clock, 0) + 1
         if worst is None or abs(difference) - tolerance > abs(worst[0]) - worst[1]:
             worst = (difference, tolerance, port, arc, model, flat)
         if abs(difference) > tolerance:
-            faults.append(f"{port} {arc} {model:.1f} ps in the Liberty, {flat:.1f} ps flat")
+            faults.append(f"{port} {arc} on {clock} {model:.1f} ps in the Liberty, {flat:.1f} ps flat")
 
     summary = "no arc compared"
     if worst:
-        summary = (f"{compared} arcs, worst {worst[2]} {worst[3]}: Liberty {worst[4]:.1f} ps, flat {worst[5]:.1f} ps, "
+        summary = (f"{compared} arcs ({', '.join(f'{count} {clock}' for clock, count in sorted(clocks.items()))}), "
+                   f"worst {worst[2]} {worst[3]}: Liberty {worst[4]:.1f} ps, flat {worst[5]:.1f} ps, "
                    f"difference {worst[0]:+.1f} ps against {worst[1]:.1f} ps allowed")
     if faults or not compared:
         print(f"handoff: {options.cell} arcs {options.corner} FAIL {len(faults)} arcs apart; {summary}; "
-              f"first: {'; '.join(faults[:3])}")
+              f"first: {'; '.join(faults[:6])}")
         sys.exit(1)
     print(f"handoff: {options.cell} arcs {options.corner} PASS {summary}")
 

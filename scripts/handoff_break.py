@@ -38,13 +38,20 @@ def main():
         text = cut_group(text, "timing_type : setup_rising;")
         count, note = 1, "the first setup arc removed"
     elif kind == "arcs":
-        # A stream port, since the comparison leaves the pclk, scan and reset
-        # ports out.
-        pin = re.compile(r'pin\("(?:s_feat|m_res)_\w+').search(text)
-        at = text.index("timing_type : setup_rising;", pin.start())
-        match = re.compile(r'values\("(-?[\d.]+)').search(text, at)
-        text = text[:match.start(1)] + f"{float(match.group(1)) + 100:.2f}" + text[match.end(1):]
-        count, note = 1, f"the first setup arc of a stream port ({pin.group(0)[5:]}) 100 ps later"
+        # One input of each group that the comparison covers.
+        moved = []
+        for group in (r"(?:s_feat|m_res)_\w+", r"apb_\w+", r"scan_in", r"rst_n|preset_n"):
+            for pin in re.finditer(rf'pin\("((?:{group})(?:\[\d+\])?)"\)', text):
+                end = text.find("pin(", pin.end())
+                at = text.find("timing_type : setup_rising;", pin.end(), end if end >= 0 else len(text))
+                if at >= 0:
+                    break
+            else:
+                continue
+            match = re.compile(r'values\("(-?[\d.]+)').search(text, at)
+            text = text[:match.start(1)] + f"{float(match.group(1)) + 100:.2f}" + text[match.end(1):]
+            moved.append(pin.group(1))
+        count, note = len(moved), f"the first setup arc of {', '.join(moved)} 100 ps later"
     elif kind == "netlist":
         text, count = re.subn(r"\nendmodule", "\n TAPCELL_ASAP7_75t_L TAP_broken ();\nendmodule", text, count=1)
         note = "a tap cell added"

@@ -88,17 +88,16 @@ def main():
                          dict(timing, HANDOFF_VIEW="sdc", HANDOFF_MODE=mode, HANDOFF_FILE=path,
                               HANDOFF_FALSE_ENDS=FALSE_ENDS[mode])))
 
-    # Port arcs of the top against its flat timing, without the scan and reset
-    # ports, whose bounds are exceptions that the view writer leaves out, and
-    # without the pclk ports, on which the flat timing crashed the timer.
+    # Port arcs of the top against its flat timing, the scan ports in shift
+    # mode and the others in func mode.
     for corner in ("slow", "fast"):
         liberty = os.path.join(options.folder, "rme_top", f"rme_top_{corner}.lib")
         jobs.append((f"rme_top arcs {corner}",
                      [sys.executable, "scripts/handoff_arcs.py", "--cell", "rme_top", "--corner", corner,
                       "--liberty", broken("arcs", options.break_level, liberty) if options.breaks == "arcs" else liberty,
-                      "--flat", os.path.join(options.folder, "arcs", f"flat_{corner}.tsv"),
-                      "--load", options.load, "--derate", options.derate,
-                      "--skip", r"scan_.*", "rst_n", "preset_n", r"apb_.*", "irq"], {}))
+                      "--flat", *[os.path.join(options.folder, "arcs", f"flat_{corner}_{mode}.tsv")
+                                  for mode in ("func", "shift")],
+                      "--load", options.load, "--derate", options.derate], {}))
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
         futures = [pool.submit(run, label, command,
