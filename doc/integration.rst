@@ -403,7 +403,90 @@ merge the layout of its memory into the nine empty cells. The DRC of the top's s
 the die's 1,800 windows and found markers only in the rules that stock blocks break (run R5). DRC and LVS of
 the merged chip, with the memory layouts in place, are left to chip integration.
 
-10.2 Rebuilding
+10.2 Liberty views
+------------------
+
+The Liberty views are written from the final layout and its extracted parasitics with the constraints of the
+flow: ``clk`` at 889 ps, ``pclk`` at 5 ns, ``scan_en`` free, no driving cell and no clock uncertainty. Each
+arc counts from the edge at the block's clock pin and holds the block's own clock tree. The block must be
+timed with propagated clocks, because OpenSTA leaves that tree out of the arcs when the clocks are ideal
+(``apb_prdata[8]`` at SS: 221.6 ps ideal, 326.7 ps propagated, run H2). A port has arcs to each clock whose registers it reaches, so ``scan_en`` and
+``preset_n`` have arcs to both clocks. The tables of an output count the load from the pin's own capacitance
+(the block's wire to the pin, 0.09 to 3.81 fF), which OpenSTA adds to the load of the net, as the tables
+assume.
+
+The clock-to-output arcs carry no OCV derate, so the SoC's own derate must be applied to them. The
+comparison's tolerance rests on this. In run R9 its worst port, ``m_res_tdata[63]`` at SS, lay 30.9 ps from
+the flat arrival with the block's 5 % derate, against 31.6 ps allowed, and 30.6 ps of that is the derate of
+its 611.2 ps. In run H2 every late arc lay 4.8 to 5.0 % below the flat timing and every early arc 4.9 to
+5.0 % above it. The setup and hold arcs, in contrast, were written with the derate. At ``m_res_tready`` the
+view's setup arc (-141.3 ps at SS) lies 0.6 ps from the derated flat timing and 28.4 ps from the flat timing
+without derate (run H2). These arcs therefore hold the block's own OCV already, and the SoC's derate must not
+be applied to them again (as a ``-cell_check`` derate would).
+
+The views of run R9 were compared port by port with flat timing of both levels in run H2, at SS and FF, as
+the following table shows. The scan ports were timed in the ``shift`` mode and the others in the ``func``
+mode. The resets are compared as the setup arcs that the views hold (see below). An arc passes when it
+lies within 5 % of the view's own arc, the error of the table's load step and 1 ps of the flat arc.
+
+================================  =====  ====  ===================================  ===================================
+Ports                             Mode   Arcs  Largest difference at SS             Largest difference at FF
+================================  =====  ====  ===================================  ===================================
+``s_feat_*``, ``m_res_*``         func   668   ``s_feat_tready`` late, -40.1 ps     ``s_feat_tready`` late, -23.6 ps
+                                               (42.2 ps allowed)                    (25.5 ps allowed)
+``apb_*``, ``irq``                func   170   ``apb_prdata[10]`` late, -17.0 ps    ``apb_prdata[10]`` late, -8.5 ps
+                                               (18.4 ps allowed)                    (9.8 ps allowed)
+``rst_n``, ``preset_n``           func   3     ``rst_n`` setup, 0.0 ps              ``preset_n`` setup on ``clk``,
+                                               (14.5 ps allowed)                    -0.1 ps (3.6 ps allowed)
+``scan_en``, ``scan_in[8:0]``,    shift  40    ``scan_out[6]`` late, -84.0 ps       ``scan_out[6]`` late, -43.0 ps
+``scan_out[8:0]``                              (88.3 ps allowed)                    (45.3 ps allowed)
+================================  =====  ====  ===================================  ===================================
+
+All 881 arcs passed at both corners. Closest to its limit were ``scan_in[4]`` at SS (setup 6.0 ps in the view,
+5.5 ps flat, 1.3 ps allowed) and ``scan_in[3]`` at FF (0.6 ps and -0.1 ps, 1.0 ps allowed). Of the 661 setup
+and hold arcs, 646 at SS and 651 at FF lie within 1 ps of the flat timing. The others, on ``s_feat_tuser``,
+``s_feat_tlast`` and ``m_res_tready``, are 1.6 to 13.2 ps larger in the view, which is pessimistic.
+
+The views are written with the warning that the path exceptions given with ``-through`` or ``-to`` are left
+out. Neither level's constraints have one with ``-through``. Those given with ``-from`` alone stay in the
+views, but an arc carries no required time, so a bound of ``set_max_delay`` leaves it as a plain setup arc.
+The exceptions of the ``func`` and ``shift`` modes are not in the views at all, since these are written in
+the flow's mode. The following table gives, for each port group, what the views lack and how that changes
+an integrator's timing of the ports.
+
+=========================  ==========================================  ========================================
+Ports                      Exceptions the views lack                   Integrator's timing with the views
+=========================  ==========================================  ========================================
+``s_feat_*``, ``m_res_*``  none                                        as the block's
+``apb_*``, ``irq``         the bounds of the crossing between ``clk``  as the block's, since no port path
+                           and ``pclk`` (``-from`` and ``-to`` a       crosses (every arc of these ports is on
+                           clock, section 8)                           ``pclk``)
+``scan_in[8:0]``           ``set_false_path -from`` (``func``)         pessimistic in ``func``: the views time
+                                                                       the scan inputs, which the block does
+                                                                       not, so the SoC must add the false path
+``scan_en``                the crossing bounds, on its paths to the    pessimistic: the views check setup and
+                           ``pclk`` flops, since its budget is on      hold on ``pclk``, where the block bounds
+                           ``clk``                                     the path to one period and checks no hold
+``scan_out[8:0]``          ``set_max_delay 10000 -to`` (flow) and      pessimistic in ``func``: the arcs are
+                           ``set_false_path -to`` (``func``)           unchanged, but the SoC's timer checks
+                                                                       them at the functional period, so the
+                                                                       SoC must add the false path
+``rst_n``, ``preset_n``    none: ``set_max_delay                       pessimistic: the views ask a setup time
+                           -ignore_clock_latency -from`` and           to the clock pin, counting the clock
+                           ``set_false_path -hold -from`` stay, so     latency, of inputs that only have to
+                           the views hold setup arcs and no hold       reach their synchronizers within one
+                           arcs                                        period, so the SoC can time them as the
+                                                                       asynchronous inputs they are
+=========================  ==========================================  ========================================
+
+In the ``shift`` mode the scan ports are timed as the block times them, apart from the hold check of
+``scan_en`` on ``pclk``. No port group is timed optimistically through a lacking exception.
+
+The views of ``rme_tile`` lack the bound of ``set_max_delay 10000 -to`` on its ``scan_out[1:0]`` in the
+flow's mode. The top's constraints time those paths themselves, so the view is used only where the top's
+netlist is timed, and there the lack is pessimistic in the ``func`` mode for the same reason as at the top.
+
+10.3 Rebuilding
 ---------------
 
 The files are rebuilt from a clean checkout with two commands, with the tools that the README lists
@@ -430,3 +513,4 @@ The following was not analysed or is not on record:
 - DRC outside the 360 windows of run R5, and DRC and LVS with the memory layouts merged,
 - clock periods other than 889 ps for ``clk`` and 5 ns for ``pclk`` in the simulations,
 - the mean clock arrivals and the lengths of the scan chains, which sections 5.1 and 6 say how to obtain,
+- the arcs of the typical corner's views and of the tile's views against flat timing (section 10.2).
