@@ -331,10 +331,11 @@ reset-states: reset-states-rtl reset-states-top
 # ==============================================================================
 # Lane check
 # ==============================================================================
-# The RTL testbench with tb/rme_lane_check.sv bound into rme_top, in the gaps
-# and workload runs of the bench: every lane frozen from the fourth edge after
-# each hold decision, exemplar operands in the lanes on the fifth advancing
-# edge after their read, accumulator updates, PAUSE and reset. LANE_BREAK=hold
+# The RTL testbench with tb/rme_lane_check.sv bound into rme_top, in the
+# gaps, workload and extremes runs of the bench: every lane frozen from the
+# fourth edge after each hold decision, exemplar operands in the lanes on the
+# fifth advancing edge after their read, accumulator updates, PAUSE and
+# reset. LANE_BREAK=hold
 # or operand (or pause, addend14, holdreset) simulates a broken copy of the
 # RTL, so the check must fail.
 LANE_DIR   := $(BUILD)/lane_check

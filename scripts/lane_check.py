@@ -20,7 +20,7 @@ FILE_LIST = os.path.join("tb", "rme_tb.f")
 CHECKER = os.path.join("tb", "rme_lane_check.sv")
 DESIGN = os.path.join("designs", "rme_top.json")
 TOP = "rme_tb"
-TESTS = ("gaps", "workload")
+TESTS = ("gaps", "workload", "extremes")
 
 FIELDS = ("decisions", "lane-edges", "operand-loads", "accumulates", "extreme-products", "pause-decisions",
           "reset-edges", "errors")
