@@ -56,14 +56,17 @@ description lists were run in the simulator on the RTL as built, and all eleven 
        writes during compute, whose exemplar holds fall in each run at all 24 offsets of a MAC step
        in its frame and slice (run). ``+test=positions``, which times 166 writes of PAUSE to the
        clk cycle and counts pauses at 23 of the 24 offsets and at 16 of the 256 drain steps, and
-       holds a third drain for room in the record FIFO (run). Pauses of all runs together fall at all
-       24 offsets and at 34 of the 256 drain steps. Pauses at the other drain steps were not run: a
-       pause takes about 90 cycles over APB and a map drains once in about 5,000 cycles, so every
-       step would take some 40 maps, several times the bench's time. Backpressure holds the array
-       only before a third map's drain, and a missing word only at frame step 0, so neither has other
-       positions. The sign-off command's gate simulation, which runs every testbench run on the
-       synthesized and the final netlist with the kit's SRAM model, passed at both levels with the
-       nine runs of run R6 and with all eleven runs of run R7 (run).
+       holds a third drain for room in the record FIFO (run). ``+test=extremes``, which holds each
+       search map of its held targets back at row 15 until the map before has ended, so that the
+       drain starts a known number of cycles after the release, and places a train of seven pauses
+       timed to the clk cycle in every such drain. Its pauses hold all 256 drain steps in 45 maps,
+       two targets more than its cases, and the run fails if any step is missed (run). A copy of
+       the RTL whose drain went on under PAUSE failed that run and passed the other ten (run).
+       Backpressure holds the array only before a third map's drain, and a missing word only at
+       frame step 0, so neither has other positions. The sign-off command's gate simulation, which
+       runs every testbench run on the synthesized and the final netlist with the kit's SRAM model,
+       passed at both levels with the nine runs of run R6 and with all eleven runs of run R7 (run).
+       It has not run the extremes run with its trains of pauses.
    * - R2
      - s- = 0, s0 = 10, s+ = 8 has its vertex at +1.33 quarter cells, but n = s- - s+ gave q = -1. A
        model written from the same text would agree with the RTL.

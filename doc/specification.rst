@@ -781,14 +781,15 @@ Run                    Content
                        it, an access in the first cycle after each reset, writes around
                        one-cycle core resets, and a map resumed after a core reset
 ``+test=config``       register writes during the third drain under pause and backpressure
-``+test=extremes``     the fixed cases of tests/cases, and a pause while the feed waits for
-                       its row
+``+test=extremes``     the fixed cases of tests/cases, a pause while the feed waits for its
+                       row, and a train of pauses in every drain of a held map, timed so that
+                       pauses hold all 256 drain steps, with targets added until they do
 ``+test=regs``         register access, strobes, read-only and unmapped addresses
 =====================  =======================================================================
 
 The testbench reaches the design through its ports only, because the sign-off command also runs it on
-netlists and on mutants. The lane check (``make lane-check``) repeats the workload run and the three gaps
-runs with a checker bound into ``rme_top``, which reads the sequencer and every lane. It checks that every
+netlists and on mutants. The lane check (``make lane-check``) repeats the workload run, the three gaps
+runs and the extremes run with a checker bound into ``rme_top``, which reads the sequencer and every lane. It checks that every
 lane's operand, product and accumulator registers keep their values from the fourth edge after each hold
 decision until the array advances again, that every lane operand register loads the byte of its exemplar
 read with the latency of section 5.1, and that every accumulator update is (first ? 0 : acc) + the

@@ -127,12 +127,79 @@ rme_top   15 of 15     80 s       99.30 % (995 of 1,002)    97.26 % (426 of 438)
 rme_tile  14 of 14     87 s       100 % (84 of 84)          100 % (38 of 38)
 ========  ===========  =========  ========================  ======================
 
+Every drain step
+================
+
+The runs above reached 34 of the 256 drain steps, because each pause fell
+where the APB timing put it. The extremes run now places pauses at chosen
+drain steps (commit 07d4b04). Each search map of its held targets, all but
+the first target of the first case, is sent in two pieces, and the second,
+from row 15 word 0 on, waits until MAP_PERIOD shows that the map before has
+ended. The array then waits for that word, so the map's first DRAIN step
+comes a fixed number of cycles after the release: 4,619 cycles, or 4,763 for
+a third map followed by an exemplar, as measured on the first map of each
+kind. The bench knows the time of every future ``clk`` and ``pclk`` edge,
+picks a release cycle within a window of 200 cycles and a ``pclk`` edge for
+the first write, and then writes PAUSE set and cleared back to back. A write
+takes seven ``pclk`` cycles, so the array runs 39 or 40 steps between two
+pauses, and a train of seven fits in one drain. Trains with the spacing of
+the first train are preferred, since 40 of them from first steps 0 to 39
+tile the drain. The held steps are counted from each map's end as in
+``+test=positions``, and the run fails if any of the 256 is missing after the
+cases and six added targets.
+
+The bench check of commit 1cd2863 (``signoff run signoff/rme_top.toml
+--only bench``) printed the following line, and every record was bit-exact.
+
+::
+
+    NOTE drains: 292 pauses in 45 maps held 256 of 256 drain steps, 2 targets added,
+    0 requests off their planned cycle
+
+The following table gives how the run reached the steps.
+
+=====================================  ==============================
+Item                                   ``+test=extremes``
+=====================================  ==============================
+Maps with a train (cases and added)    39 and 6
+Pauses placed                          292
+Requests off their planned cycle       0
+Drain steps reached                    256 of 256
+Targets added for the missing steps    2
+Run length, before and after           227,884 and 266,366 cycles
+=====================================  ==============================
+
+At 2 of the 45 maps the drain started one cycle later than learned, which
+shifted that map's train by one step. The cause was not found. The lead is
+therefore learned from the first map of each kind only.
+
+``make lane-check`` on commit 1cd2863 passed 5 of 5 runs with 0 errors, the
+extremes run among them with 31,224 hold decisions and 11,876 decisions
+taken under PAUSE. Its extremes run reached all 256 drain steps as well,
+with 293 pauses in 45 maps.
+
+Broken copy
+-----------
+
+A copy of ``rtl/rme_sequencer.v`` in the build folder let a drain go on
+under PAUSE once it had started (``(~pause | draining)`` in place of
+``~pause`` in ``advance`` and ``do_drain``). The eleven runs of commit
+1cd2863 were run on it in the simulator of the bench check. The extremes run
+failed with the following lines after adding all six targets, and the other
+ten passed with every record bit-exact.
+
+::
+
+    NOTE drains: 399 pauses in 57 maps held 10 of 256 drain steps, 6 targets added,
+    0 requests off their planned cycle
+    BENCH FAIL pauses held 10 of the 256 drain steps
+
 Unchecked
 =========
 
-* A pause at every one of the 256 drain steps. A placed pause takes about 90
-  cycles over APB, and a map drains once in about 5,000 cycles, so all 256
-  steps would take some 40 maps.
+* The gate simulation has not run the extremes run with its trains of
+  pauses. It reseeds the bench, so its runs may add another number of
+  targets.
 * Frame step 4 for the last DRAIN step in ``+test=tail``.
 * Backpressure holds the array only where a third map's drain waits for room,
   and input gaps only at frame step 0, so neither can be placed at other
