@@ -7,7 +7,7 @@ table lists every run with the stage it reached. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
 uncertainty; before the clock tree the clocks are ideal and hold is shown
 only for reference. Overflow and DRC count are empty until a run reaches
-global and detailed routing. The timing of R1 to R9 is the sign-off
+global and detailed routing. The timing of R1 to R10 is the sign-off
 command's, on extracted parasitics (setup at SS, hold at FF); the overflow is
 the number of gcell edges over capacity at global routing, and the area is
 the standard cells' without fill, with the tiles and SRAMs at the top.
@@ -32,6 +32,8 @@ R7   80bb99c  rme_tile  routed      +29.1     0         +11.9      0         0  
 R7   80bb99c  rme_top   routed      +43.9     0         +13.6      2         0    75,517
 R9   0d41558  rme_tile  routed      +29.1     0         +11.9      0         0    3,470
 R9   0d41558  rme_top   routed      +43.9     0         +13.6      2         0    75,517
+R10  ca937a3  rme_tile  routed      +29.1     0         +11.9      0         0    3,470
+R10  ca937a3  rme_top   routed      +43.9     0         +13.6      2         0    75,517
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 
 Records
@@ -71,3 +73,6 @@ The records are listed in the order of the runs.
   release bars on one clean rebuild, and the hand-off views.
 * ``equiv-top.rst``: the top's synthesized netlist proved equal to its RTL,
   the window's products included, and the fault that the proof must fail on.
+* ``r10-release.rst``: run R10, release 1.0.1, both levels signed off at the
+  release bars on a clean rebuild with release 1.0's layouts, the drain-step
+  cover, the top's proof and every port arc in the hand-off, and CI in lanes.
