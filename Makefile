@@ -303,6 +303,26 @@ clock-skew: $(foreach level,$(SKEW_LEVELS),$(BUILD)/$(level)/final/final.odb)
 .PHONY: flat-timing clock-skew
 
 # ==============================================================================
+# Power breakdown
+# ==============================================================================
+# Power of each level by kind, unit and register group, with the share of
+# clocked edges that load a new value, read from a sign-off run's power table,
+# routed netlist and workload activity. POWER_FROM names the folder that holds
+# the levels' sign-off folders.
+POWER_FROM ?= $(BUILD)/signoff
+POWER_DIR  := $(BUILD)/power
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@for level in rme_tile rme_top; do \
+	    python3 scripts/power_breakdown.py $(POWER_FROM) $$level $(POWER_DIR)/$$level.txt > $(POWER_DIR)/$$level.log 2>&1 \
+	        || { cat $(POWER_DIR)/$$level.log; exit 1; }; \
+	    head -n 1 $(POWER_DIR)/$$level.txt; \
+	done
+
+.PHONY: power-breakdown
+
+# ==============================================================================
 # Reset states
 # ==============================================================================
 # Four-state simulation of rme_top through reset, as RTL and as the netlists of

@@ -36,3 +36,8 @@ input_ns  = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
+
+# Power at the workload run, 5 % below release 1.0.1 (11.71 mW)
+[[goal]]
+figure = "power_mw"
+max    = 11.1

@@ -119,3 +119,8 @@ output_ns = [0.0, 4.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Power at the workload run, 10 % below release 1.0.1 (178.38 mW)
+[[goal]]
+figure = "power_mw"
+max    = 160.0
