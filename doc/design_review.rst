@@ -259,3 +259,117 @@ the feature inputs' budget to the loader beside the bank block (+67 ps setup at 
 and TLAST on a map's first beat and on the last beat of a row, exemplars cut short, a map cut short with
 the descriptor queue full, a drop across a core reset and back-to-back framing errors. It found these
 sound, with the rings, the descriptor queue and the stream position in step at every map boundary.
+
+3. Power changes of release 1.1
+===============================
+
+The power changes of release 1.1 (run P1) were written into the specification first: a clock gate on
+each SRAM's clock, the exemplar port's word register, a gate for the upper half of each lane's
+accumulator, and feed registers that load only with valid. A reviewer who had no part in them, given
+only the requirements and the changed specification, worked the cases of the following table through
+them. The table gives each finding, its fix and what covers it. R20 was shown against the text, not
+against the RTL, in which a held step issues no read and so never sets the tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - Step s, the first of word w + 1, is held by PAUSE. If a held descriptor set the tag, the
+       SRAM would get no edge for it, step s would later hit on tag w + 1 and steps s to s + 31 would
+       take bytes of word w. The text also said that a hold with no write repeats the read as a hit,
+       which is wrong at a word boundary.
+     - high
+     - The text now says that a held step issues no read and never touches the tag, that the tag loads
+       only with the bank read that it names, and that the word register loads on the edge after every
+       bank read, so the register always holds the tagged word.
+     - Assertions ``a_hit_tag`` and ``a_hit_data`` in every bench and lane-check run, the pause
+       trains of ``+test=positions`` and ``+test=extremes``, and the records bit-exact with the model
+       (run P2).
+   * - R21
+     - A write granted on the edge of a miss could set the valid bit again over the word before the
+       write, if the tag loaded with the data.
+     - high
+     - The tag, valid bit and port registers load on one edge, a write clears the valid bit on its
+       grant edge, and a read and a write never share a port cycle.
+     - ``a_hit_tag``, which fails on a copy of the reader whose writes do not clear the valid bit
+       (7,195 failures over five lane-check runs). ``a_hit_data``, which compares every hit with a copy
+       of the bank built from its writes and fails on a copy whose word register loads on hits (1,729
+       failures).
+   * - R22
+     - The lane check compares each lane operand with the byte of ``ebank_rd``, which on a hit is the
+       word register itself, so it cannot see a stale word.
+     - medium
+     - ``a_hit_data`` in the top's RTL (simulation only) checks the word register against the bank's
+       contents. The lane check is locked and is not changed.
+     - As R21. Listed as a weakness of the lane check in run P2.
+   * - R23
+     - Requirement 3 counts the operand latency from the bank read, and a hit has no bank read.
+     - medium
+     - The word register counts as the bank's output register, so the latency counts from the port's
+       logical read, five edges, hit or miss.
+     - Lane check, which counts operand loads from ``ebank_ce`` (run P2).
+   * - R24
+     - The text did not say whether ``ebank_ce``, ``ebank_we`` and ``ebank_rd`` are the logical port
+       or the SRAM's pins, which now differ.
+     - medium
+     - They are the logical port, and the SRAM's clock enable is high only for a miss or a write.
+     - ``a_bank_read``.
+   * - R25
+     - The upper-half gate's enable sits beside the accumulate loop, and no budget covered it. The
+       reviewer proposed bit 16 of the sum against bit 16 of the accumulator, which needs no second
+       carry chain.
+     - medium
+     - That form was built first and left one gcell edge over capacity at the tile's global route.
+       The enable from a 16-bit carry of its own routed clean with +21.6 ps of setup in the router's
+       timing, so it was kept. The gating checks of the sign-off timing cover the gate's setup.
+     - Tile sign-off slack (gating), ``a_high_half`` (run P2 and the release run).
+   * - R26
+     - The power logic cannot be seen at the ports. A gate tied open, a valid bit stuck at 0 or an
+       upper-half enable tied to the row's enable changes no result, so such mutants survive.
+     - medium
+     - No change. Such mutants only cost power, and the power goal is the check of them.
+     - The sign-off mutant runs of the release run, whose survivors are listed there.
+   * - R27
+     - A hit still takes its port cycle, though the text said that the port is free when no read is
+       issued.
+     - low
+     - The text now says that the port's arbitration is unchanged and a hit takes its cycle.
+     - ``a_port_single``.
+   * - R28
+     - The operand path budget and the unit table did not show the word register.
+     - low
+     - The top's cell count and slack come from run P2 and the release run.
+     - Run P2.
+   * - R29
+     - After a write edge the SRAM's read data is the word's old contents, not the last word read.
+     - low
+     - The text says that the read data keeps what the last enabled edge gave.
+     - None needed, since no register captures read data without a read.
+   * - R30
+     - In shift the SRAM gates pass every edge, and the SRAMs read and write at shifted controls. The
+       state after scan was not given.
+     - low
+     - Kept as before the gates, since each gate's test enable is ``scan_en`` as every other gate's.
+       Functional operation after scan starts with a core reset, which clears the valid bit.
+     - Scan shift simulation through every chain (release run).
+   * - R31
+     - The lane check's rule that no tile clock gate is enabled in reset does not list the new upper-half
+       gates.
+     - low
+     - No change to the locked lane check. Each upper-half enable is ANDed with the row's accumulator
+       enable, which is low in reset since ``hold_q`` resets to 1.
+     - Listed as a weakness in run P2.
+
+The review also worked the following cases and found them sound: the hold sequence of section 5.2
+with a gated SRAM clock and a hit, a miss or a write at D + 3, a write in a held cycle to the tagged
+word and to another word, a write just before and just after a read of the same word, exemplar rows
+taken again without a write, a core reset in mid-traffic and the first access after it, scan capture
+through a gated SRAM clock, every carry and borrow case of the upper half (for example 0x0000FFFF + 1,
+0x00010000 - 1 and 0xFFFFFFFF + 1), the first step after a drain, and the latency tables of section
+5.1.

@@ -283,7 +283,7 @@ from the decision.
 ==================  ===================================================================  =====  ===========
 Path                Registers                                                            Edges  Requirement
 ==================  ===================================================================  =====  ===========
-Exemplar operand    bank read, operand register, spine A, spine B, tile input register,  5      at most 5
+Exemplar operand    port read, operand register, spine A, spine B, tile input register,  5      at most 5
                     lane operand register
 Stall               decision, depth 1, depth 2, tile input register, lanes hold          4      at most 4
 ==================  ===================================================================  =====  ===========
@@ -296,6 +296,10 @@ between.
 
 The ``ctl_mac``, ``ctl_first``, ``ctl_load`` and ``ctl_drain`` bits travel with the operand through the
 same stages.
+
+The spine's feed stage loads its chunk and row bit on an advancing edge only when the step's frame
+carries a chunk, and its valid bit on every advancing edge. A tile uses the chunk and row only with
+valid, so the feed bus to the tiles keeps its last chunk through an empty frame step.
 
 5.2 Bank ports
 --------------
@@ -319,6 +323,40 @@ D + 5    the operand register loads the word of its own step
 
 The operand register therefore never captures the read data of a cycle without a read, and the result
 does not depend on what the SRAM model drives when ``ce_in`` is low.
+
+Each SRAM's clock pin is driven by a clock gate of its own in ``rme_sram``, whose enable is the
+depth-2 clock enable ``ce_in`` itself and whose test enable is ``scan_en``. The gate latches ``ce_in``
+while the clock is low, so the SRAM sees exactly the edges at which ``ce_in`` is high, which are the
+only edges at which it reads or writes. On every other edge the SRAM gets no clock edge, and its read
+data keeps what its last enabled edge gave it. No register captures read data on a cycle without a
+read (above), so the gate changes no result.
+
+The exemplar port holds the last word read from ``u_ebank`` in a 256-bit word register in
+``rme_ereader``, tagged with its address and a valid bit. The port's arbitration is unchanged. A MAC
+step's read and a loader write reach the reader in the same cycle as its inputs to the depth-2 port
+registers, never together, and the tag and valid bit load on the edge at which those registers load. A
+read whose address equals the valid tag is a hit. The port then issues no bank read, and at depth 3 a
+256-bit select driven by a depth-3 hit flag takes the word register instead of the SRAM's read data,
+ahead of the byte select. A read that misses issues the bank read as before, sets the tag to its
+address and the valid bit, and loads the word register with the SRAM's read data on the edge after the
+bank read. That edge always advances, since a read is issued only then (above), and the word register
+loads on it in any case, so the word register always holds the tagged word once it is used. Every
+loader write to ``u_ebank`` clears the valid bit, whatever its address, so the next read misses and
+reaches the SRAM at least one edge after the write. The bank reset clears the valid bit, so the first
+read after a reset always misses. A hit still takes its port cycle, so a hit never frees the port for
+a loader write.
+
+In ``rme_top``, ``ebank_ce`` and ``ebank_we`` are the port's logical read and write at depth 2, hit or
+miss, and ``ebank_rd`` is the output of the select at depth 3. The clock enable of ``u_ebank`` is
+high only for a read that misses or a write. The word register counts as the bank's output register,
+so the bank read from which the operand latency of requirement 3 and section 5.1 counts is the port's
+logical read. A hit has the same five edges as a miss. A MAC step reads one byte of a 32-byte word, so
+about one read in 32 reaches the SRAM.
+
+In the hold sequence above, the loader's write granted at D + 2 clears the valid bit, and the held
+step's read at D + 4 misses and reads the SRAM again. With no write in the hold, the held step hits if
+its word is the word of the step before it and misses otherwise. A held step issues no read at all, so
+it never touches the tag.
 
 5.3 Step descriptor
 -------------------
@@ -403,7 +441,14 @@ step shifts at T3, and ``res_data`` and ``res_valid`` load from the chain head a
 ``res_valid`` is a one-cycle pulse per value. Lanes and slice registers are clocked through
 ``rme_clock_gate``, whose enable comes from ``hold_q`` and the step kind. Each row has one gate for each
 lane stage (operand, product and accumulator), shared by its 16 lanes, so every gated net stays within
-the row's band.
+the row's band. The row's accumulator gate clocks bits 15 to 0 of each accumulator. Bits 31 to 16 of
+each lane have a gate of their own in the lane (``u_accum_high_gate``), on the free clock, enabled on an
+accumulator edge of the row (the row's accumulator enable) only when the step drains, is the map's
+first, or when the carry out of bit 15 of (acc + product) differs from the product's sign bit. On an
+accumulate the upper half of (acc + sign-extended product) is the old upper half plus that carry minus
+the product's sign, so it changes exactly when the two differ, and the enable opens exactly on the
+accumulates that change the upper half. The carry comes from a 16-bit adder of its own beside the
+accumulator's, so the enable's path to the gate is about half of the accumulate loop.
 
 5.7 Assertions
 --------------
@@ -413,7 +458,12 @@ The RTL carries the following assertions:
 - in the spine, every reset copy holds the same value, unknown values included (``a_reset_copies``), the
   depth-3 copies equal ``adv`` delayed by three edges, the tiles take the hold from the depth-2 copies,
   and at most one tile drains in a cycle,
-- in the exemplar reader, the operand register only ever loads the word read for its own step,
+- in the exemplar reader, the operand register only ever loads the word read for its own step, the
+  clock enable of ``u_ebank`` is high exactly for a logical read that misses or a loader write
+  (``a_bank_read``), and a hit follows a bank read of the same address with no write and no reset since
+  (``a_hit_tag``, simulation only),
+- in each lane (simulation only), the upper half of the accumulator is clocked on every accumulate
+  whose next value differs from it in bits 31 to 16 (``a_high_half``),
 - in the exemplar reader and the feeders, a read is followed by an advancing edge, and a port never
   takes a read and a write in one cycle,
 - in the sequencer, a slice load is issued only when the shadow allows it, a word is sent only with
@@ -669,7 +719,8 @@ accumulate loop is one 32-bit adder between two registers. LVT is the default fl
 28 % of the cells at each level, is kept for the accumulate loop and the spine hops.
 
 The core-domain skew is at most 100 ps, measured flat across the top and the tiles as the spread of the
-late clock arrival over every register and SRAM clock pin (``scripts/clock_skew.tcl``). Both trees are
+late clock arrival over every register and SRAM clock pin (``scripts/clock_skew.tcl``). Each SRAM clock
+pin is behind its own clock gate (section 5.2), so its arrival includes the gate's delay. Both trees are
 built from leaf clusters of at most 32 registers in the tile and 24 at the top, within 20 um, and a
 balanced trunk, after every clock gate is swapped for one of four times the RTL's drive, since the
 smallest gate left its branch the latest of the tree. The tile's tree is built in its own run. The top's
@@ -745,7 +796,13 @@ inverted output, so the chains invert, and the flow replaces the flip-flops afte
 stitches them by placement. Each tile has two chains. Top chain k (0 to 7) runs from ``scan_in[k]``
 through the two chains of ``u_tile<k>`` and then a top segment to ``scan_out[k]``, so every tile pin
 keeps the net that the RTL gives it. Chain 8 holds the ``pclk`` domain. No chain ends on the first stage of a synchronizer. Every register group with an enable has a
-clock gate with a test enable (lanes, slice registers, feeder words and post-processor stages). The
+clock gate with a test enable (lanes, the accumulators' upper halves, slice registers, feeder words,
+the exemplar word register and post-processor stages), and so has each SRAM's clock. In shift every
+register and every SRAM therefore gets every edge, as before the SRAM gates were added, and the SRAMs
+read and write at the shifted ``ce_in``, ``we_in`` and addresses. In capture an SRAM is clocked only
+when its ``ce_in`` is high, as in functional mode. Scan leaves the SRAMs' contents, the exemplar tag and
+the word register undefined, so functional operation after scan starts with a core reset, which clears
+the tag's valid bit. The
 chain lengths come from the flow's stitching step and are checked by the scan shift simulation.
 
 10. Verification

@@ -130,7 +130,10 @@ From these tables the changes are, in order of size:
 3. A gate for the upper half of each lane's accumulator, enabled only when the
    step can change it. The estimate is about 0.7 mW a tile, 5.6 mW at the top.
 
-The tile's goal asks for 0.61 mW, and only the third change reaches it. The
-feed registers' data and the clock trees are the next largest groups, and are
-left for later, since both carry data or edges that the function needs on
-most cycles.
+The tile's goal asks for 0.61 mW, and only the third change comes near it.
+The spine's feed registers are the next largest group. They load on every
+advancing edge, but a tile uses the chunk only with valid, and the tile's
+feed inputs toggle on about 0.45 of cycles a bit while valid is high on 74 %.
+A fourth change therefore loads them only with valid, so that the feed bus and
+the tiles' input and chunk-buffer logic hold through empty frame steps. The
+clock trees are left as they are.
