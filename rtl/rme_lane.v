@@ -3,6 +3,9 @@
 // ============================================================================
 
 module rme_lane (
+    input  wire        clk,
+    input  wire        scan_en,
+    input  wire        accum_enable,
     input  wire        operand_clk,
     input  wire        product_clk,
     input  wire        accum_clk,
@@ -53,19 +56,55 @@ module rme_lane (
     reg  [31:0] accum_q;
     wire [31:0] addend;
     wire [31:0] sum;
+    wire [16:0] low_sum;
 
-    assign addend = {{16{product_q[15]}}, product_q};
-    assign sum    = accum_q + addend;
+    assign addend  = {{16{product_q[15]}}, product_q};
+    assign sum     = accum_q + addend;
+    assign low_sum = {1'b0, accum_q[15:0]} + {1'b0, product_q};
 
     always @(posedge accum_clk) begin
         if (drain_q)
-            accum_q <= drain_in;
+            accum_q[15:0] <= drain_in[15:0];
         else if (first_q)
-            accum_q <= addend;
+            accum_q[15:0] <= addend[15:0];
         else
-            accum_q <= sum;
+            accum_q[15:0] <= sum[15:0];
+    end
+
+    // Upper half
+    // An accumulate moves bits 31 to 16 by the carry out of bit 15 less the
+    // product's sign, at most one, and any such move flips bit 16. Their own
+    // gate opens only then.
+    wire high_change;
+    wire high_clk;
+
+    assign high_change = drain_q | first_q | (low_sum[16] ^ product_q[15]);
+
+    rme_clock_gate u_accum_high_gate (
+        .clk         (clk),
+        .enable      (accum_enable & high_change),
+        .test_enable (scan_en),
+        .gclk        (high_clk)
+    );
+
+    always @(posedge high_clk) begin
+        if (drain_q)
+            accum_q[31:16] <= drain_in[31:16];
+        else if (first_q)
+            accum_q[31:16] <= addend[31:16];
+        else
+            accum_q[31:16] <= sum[31:16];
     end
 
     assign accum = accum_q;
+
+`ifndef SYNTHESIS
+    // Upper half
+    // Every accumulate that would change bits 31 to 16 opens their gate.
+    a_high_half : assert property (
+        @(posedge clk)
+        (accum_enable === 1'b1 && !drain_q && !first_q && sum[31:16] !== accum_q[31:16]) |-> high_change
+    ) else $error("rme_lane: upper accumulator half changed behind a shut gate");
+`endif
 
 endmodule

@@ -218,9 +218,11 @@ module rme_spine (
             reg         valid_q;
             reg         row_q;
 
+            // The chunk and row only matter with valid, so the bus to the
+            // tiles keeps its last chunk through an empty frame step.
             rme_clock_gate u_feed_gate (
                 .clk         (clk),
-                .enable      (enable),
+                .enable      (enable & feed_in_valid),
                 .test_enable (scan_en),
                 .gclk        (feed_clk)
             );

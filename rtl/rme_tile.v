@@ -188,15 +188,18 @@ module rme_tile #(
 
             for (j = 0; j < COLUMNS; j = j + 1) begin : g_column
                 rme_lane u_lane (
-                    .operand_clk (operand_clk),
-                    .product_clk (product_clk),
-                    .accum_clk   (accum_clk),
-                    .operand     (op_q),
-                    .search      (lane_bytes[8*j +: 8]),
-                    .first       (first_t1),
-                    .drain       (drain_t1),
-                    .drain_in    (chain[32*(COLUMNS*p+j+1) +: 32]),
-                    .accum       (chain[32*(COLUMNS*p+j) +: 32])
+                    .clk          (clk),
+                    .scan_en      (scan_en),
+                    .accum_enable (accum_enable),
+                    .operand_clk  (operand_clk),
+                    .product_clk  (product_clk),
+                    .accum_clk    (accum_clk),
+                    .operand      (op_q),
+                    .search       (lane_bytes[8*j +: 8]),
+                    .first        (first_t1),
+                    .drain        (drain_t1),
+                    .drain_in     (chain[32*(COLUMNS*p+j+1) +: 32]),
+                    .accum        (chain[32*(COLUMNS*p+j) +: 32])
                 );
             end
         end

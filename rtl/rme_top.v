@@ -103,6 +103,9 @@ module rme_top (
     wire         ebank_we;
     wire [7:0]   ebank_addr;
     wire [255:0] ebank_rd;
+    wire         ebank_ram_ce;
+    wire         ebank_ram_we;
+    wire [255:0] ebank_ram_rd;
     wire [7:0]   sbank_ce;
     wire [7:0]   sbank_we;
     wire [63:0]  sbank_addr;
@@ -284,22 +287,50 @@ module rme_top (
         .ctl1     (ctl1),
         .wr_en    (exemplar_write),
         .wr_addr  (write_addr),
-        .ram_ce   (ebank_ce),
-        .ram_we   (ebank_we),
+        .port_ce  (ebank_ce),
+        .port_we  (ebank_we),
+        .port_rd  (ebank_rd),
+        .ram_ce   (ebank_ram_ce),
+        .ram_we   (ebank_ram_we),
         .ram_addr (ebank_addr),
-        .ram_rd   (ebank_rd),
+        .ram_rd   (ebank_ram_rd),
         .op_q     (op),
         .ctl_q    (ctl)
     );
 
     rme_sram u_ebank (
         .clk     (clk),
-        .ce_in   (ebank_ce),
-        .we_in   (ebank_we),
+        .scan_en (scan_en),
+        .ce_in   (ebank_ram_ce),
+        .we_in   (ebank_ram_we),
         .addr_in (ebank_addr),
         .wd_in   (write_word),
-        .rd_out  (ebank_rd)
+        .rd_out  (ebank_ram_rd)
     );
+
+`ifndef SYNTHESIS
+    // Exemplar word check
+    // A hit must give the word that the bank holds at its address. The copy
+    // follows the bank's writes, and words never written are not compared.
+    reg [255:0] ebank_copy [0:255];
+    reg [255:0] ebank_written = 256'd0;
+    reg [7:0]   ebank_hit_addr;
+    reg         ebank_hit = 1'b0;
+
+    always @(posedge clk) begin
+        if (ebank_ram_ce === 1'b1 && ebank_ram_we === 1'b1) begin
+            ebank_copy[ebank_addr]    <= write_word;
+            ebank_written[ebank_addr] <= 1'b1;
+        end
+        ebank_hit      <= ebank_ce === 1'b1 && ebank_we === 1'b0 && ebank_ram_ce === 1'b0;
+        ebank_hit_addr <= ebank_addr;
+    end
+
+    a_hit_data : assert property (
+        @(posedge clk) disable iff (bank_rst_n !== 1'b1)
+        (ebank_hit && ebank_written[ebank_hit_addr]) |-> ebank_rd === ebank_copy[ebank_hit_addr]
+    ) else $error("rme_top: exemplar word register differs from the bank");
+`endif
 
     // ------------------------------------------------------------------------
     // Search banks and feeders
@@ -325,6 +356,7 @@ module rme_top (
 
     rme_sram u_sbank0 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (sbank_ce[0]),
         .we_in   (sbank_we[0]),
         .addr_in (sbank_addr[7:0]),
@@ -352,6 +384,7 @@ module rme_top (
 
     rme_sram u_sbank1 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (sbank_ce[1]),
         .we_in   (sbank_we[1]),
         .addr_in (sbank_addr[15:8]),
@@ -379,6 +412,7 @@ module rme_top (
 
     rme_sram u_sbank2 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (sbank_ce[2]),
         .we_in   (sbank_we[2]),
         .addr_in (sbank_addr[23:16]),
@@ -406,6 +440,7 @@ module rme_top (
 
     rme_sram u_sbank3 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (sbank_ce[3]),
         .we_in   (sbank_we[3]),
         .addr_in (sbank_addr[31:24]),
@@ -433,6 +468,7 @@ module rme_top (
 
     rme_sram u_sbank4 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (sbank_ce[4]),
         .we_in   (sbank_we[4]),
         .addr_in (sbank_addr[39:32]),
@@ -460,6 +496,7 @@ module rme_top (
 
     rme_sram u_sbank5 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (sbank_ce[5]),
         .we_in   (sbank_we[5]),
         .addr_in (sbank_addr[47:40]),
@@ -487,6 +524,7 @@ module rme_top (
 
     rme_sram u_sbank6 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (sbank_ce[6]),
         .we_in   (sbank_we[6]),
         .addr_in (sbank_addr[55:48]),
@@ -514,6 +552,7 @@ module rme_top (
 
     rme_sram u_sbank7 (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (sbank_ce[7]),
         .we_in   (sbank_we[7]),
         .addr_in (sbank_addr[63:56]),
