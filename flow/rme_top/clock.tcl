@@ -66,6 +66,44 @@ foreach pin [get_pins u_tile*/clk] {
 }
 
 # ------------------------------------------------------------------------------
+# Late gated branches
+# ------------------------------------------------------------------------------
+# A clock gate whose registers are spread far from its place can hang its
+# whole branch behind the rest (feeder 4's word register, 40 ps behind every
+# other register, run P2), and the early leaves would then all be lifted to
+# it. Such a gate takes its clock from the input of the tree buffer that
+# drives it, one level up, which moves its branch earlier by that buffer.
+proc net_latest {net} {
+    set latest 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::clock_buffers} {
+            set latest [expr {max($latest, [net_latest [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]])}]
+        } else {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    return $latest
+}
+
+set late_floor [expr {[top_register_arrival] + $clock_skew_aim / 2.0}]
+set raised 0
+foreach gate [get_cells -hierarchical -filter "ref_name == $clock_gate_strong"] {
+    set latest [net_latest [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+    if {$latest <= $late_floor} { continue }
+    set iterm [[ord::get_db_block] findITerm "[get_full_name $gate]/CLK"]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ni $clock_buffers} { continue }
+    set upstream [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upstream
+    incr raised
+    puts [format "clock: %s latest register %.1f ps, clocked from %s" [get_full_name $gate] $latest [$upstream getName]]
+}
+estimate_parasitics -placement
+puts [format "clock: %d gates clocked one level up, past %.1f ps" $raised $late_floor]
+
+# ------------------------------------------------------------------------------
 # Early leaves
 # ------------------------------------------------------------------------------
 # The tree leaves its gated branches up to 100 ps behind the free ones. A leaf
