@@ -56,11 +56,9 @@ module rme_lane (
     reg  [31:0] accum_q;
     wire [31:0] addend;
     wire [31:0] sum;
-    wire [16:0] low_sum;
 
     assign addend  = {{16{product_q[15]}}, product_q};
     assign sum     = accum_q + addend;
-    assign low_sum = {1'b0, accum_q[15:0]} + {1'b0, product_q};
 
     always @(posedge accum_clk) begin
         if (drain_q)
@@ -78,7 +76,7 @@ module rme_lane (
     wire high_change;
     wire high_clk;
 
-    assign high_change = drain_q | first_q | (low_sum[16] ^ product_q[15]);
+    assign high_change = drain_q | first_q | (sum[16] ^ accum_q[16]);
 
     rme_clock_gate u_accum_high_gate (
         .clk         (clk),
