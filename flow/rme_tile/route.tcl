@@ -8,9 +8,10 @@
 # Signals on M2 to M6 as placed; the clock keeps to M4 and above, as the tree
 # was priced on M5. The tree of 32-flop clusters has half as many leaf nets
 # again, and at an adjustment of 0.20 one gcell edge over the slice machines
-# stayed one track short.
+# stayed one track short. With the accumulators' upper-half gates the same
+# spot was one track short at 0.15 (run P2).
 set clock_layers     M4-M6
-set route_adjustment 0.15
+set route_adjustment 0.10
 
 # ------------------------------------------------------------------------------
 # Repair at global route

@@ -118,13 +118,15 @@ set clock_cluster_size     24
 set clock_cluster_diameter 20
 
 # Mean clock latency of the tile's registers behind its clock pin at SS, from
-# the tile's final database with extracted parasitics (171.9 to 206.8 ps).
-set tile_clock_latency   187.0
+# the tile's final database with extracted parasitics (186.0 to 235.6 ps, the
+# flat clock skew check of run P2). The upper-half gates added about 20 ps.
+set tile_clock_latency   207.6
 set tile_clock_cell      BUFx2_ASAP7_75t_L
 set tile_clock_step      12.0
 set tile_clock_max_cells 4
 
 # Registers of the top's own tree are kept within this of the latest one, which
-# leaves 10 ps of the 100 ps core-domain skew to routing.
-set clock_skew_aim    90.0
+# leaves 20 ps of the 100 ps core-domain skew to routing and the tiles' pins.
+# With 90 ps the routed top's own registers spread over 94 ps (run P2).
+set clock_skew_aim    80.0
 set leaf_delay_rounds 3
