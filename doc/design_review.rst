@@ -325,9 +325,11 @@ against the RTL, in which a held step issues no read and so never sets the tag.
        reviewer proposed bit 16 of the sum against bit 16 of the accumulator, which needs no second
        carry chain.
      - medium
-     - That form was built first and left one gcell edge over capacity at the tile's global route.
-       The enable from a 16-bit carry of its own routed clean with +21.6 ps of setup in the router's
-       timing, so it was kept. The gating checks of the sign-off timing cover the gate's setup.
+     - Adopted. A first build with a 16-bit carry of its own in each lane grew the tile's cells by
+       2 %, and its outline to 5,522.6 um2 against the goal of 5,500 (run P2). The form with bit 16
+       needs no second adder (5,407 um2), and routed clean once the tile's routing adjustment went from
+       0.15 to 0.10, since one gcell edge over the slice machines was one track short at 0.15. The
+       gating checks of the sign-off timing cover the gate's setup.
      - Tile sign-off slack (gating), ``a_high_half`` (run P2 and the release run).
    * - R26
      - The power logic cannot be seen at the ports. A gate tied open, a valid bit stuck at 0 or an

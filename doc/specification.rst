@@ -444,11 +444,11 @@ lane stage (operand, product and accumulator), shared by its 16 lanes, so every 
 the row's band. The row's accumulator gate clocks bits 15 to 0 of each accumulator. Bits 31 to 16 of
 each lane have a gate of their own in the lane (``u_accum_high_gate``), on the free clock, enabled on an
 accumulator edge of the row (the row's accumulator enable) only when the step drains, is the map's
-first, or when the carry out of bit 15 of (acc + product) differs from the product's sign bit. On an
-accumulate the upper half of (acc + sign-extended product) is the old upper half plus that carry minus
-the product's sign, so it changes exactly when the two differ, and the enable opens exactly on the
-accumulates that change the upper half. The carry comes from a 16-bit adder of its own beside the
-accumulator's, so the enable's path to the gate is about half of the accumulate loop.
+first, or when bit 16 of the sum differs from bit 16 of the accumulator. On an accumulate the upper half
+of (acc + sign-extended product) is the old upper half plus the carry out of bit 15 minus the product's
+sign, so it changes by at most one, and a change of one always flips bit 16. The enable therefore opens
+exactly on the accumulates that change the upper half. It takes one bit of the accumulator's own adder,
+so its path to the gate is about half of the accumulate loop.
 
 5.7 Assertions
 --------------
