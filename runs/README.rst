@@ -7,10 +7,11 @@ table lists every run with the stage it reached. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
 uncertainty; before the clock tree the clocks are ideal and hold is shown
 only for reference. Overflow and DRC count are empty until a run reaches
-global and detailed routing. The timing of R1 to R10 is the sign-off
+global and detailed routing. The timing of R1 to R10 and of P2b is the sign-off
 command's, on extracted parasitics (setup at SS, hold at FF); the overflow is
 the number of gcell edges over capacity at global routing, and the area is
-the standard cells' without fill, with the tiles and SRAMs at the top.
+the standard cells' without fill, with the tiles and SRAMs at the top. P2c's
+timing is the router's own, after routing.
 
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 Run  Commit   Level     Stage       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
@@ -34,6 +35,9 @@ R9   0d41558  rme_tile  routed      +29.1     0         +11.9      0         0  
 R9   0d41558  rme_top   routed      +43.9     0         +13.6      2         0    75,517
 R10  ca937a3  rme_tile  routed      +29.1     0         +11.9      0         0    3,470
 R10  ca937a3  rme_top   routed      +43.9     0         +13.6      2         0    75,517
+P2b  9466c81  rme_tile  routed      +38.0     0         +15.5      0         0    3,551
+P2c  2acf03f  rme_tile  routed      +25.2     0         +11.7      0         0    3,489
+P2c  2acf03f  rme_top   routed      +9.3      0         +14.0      0         0
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 
 Records
@@ -76,3 +80,8 @@ The records are listed in the order of the runs.
 * ``r10-release.rst``: run R10, release 1.0.1, both levels signed off at the
   release bars on a clean rebuild with release 1.0's layouts, the drain-step
   cover, the top's proof and every port arc in the hand-off, and CI in lanes.
+* ``p1-power-analysis.rst``: run P1, release 1.0.1's power by kind, unit and
+  register group, and the changes chosen from it.
+* ``p2-power-changes.rst``: run P2, the power changes on routed layouts: the
+  tile at 11.01 mW and the top at 149.97 mW, the outline and clock fixes that
+  followed, and what was not run.
