@@ -104,10 +104,14 @@ charges on every edge whatever ``ce_in`` holds. That part is an estimate of
 the view, not of the macro. Without it the top's figure is 171.7 mW (P2b),
 3.7 % below release 1.0.1, from the tiles and the top's own logic.
 
-The top of P2b passed every check that had ended at the time of this record
-(lock, design, structure, equivalence, bench, coverage, rtl, crossings, gate
-simulation, mutants, placement, grid, DRC, power, LVS, macros); the rest of
-its run is given in section 4.
+The top of P2b passed every check that had ended when its run was stopped,
+after 2 h 27 min, so that this record could land: lock, size, design,
+structure, equivalence, bench, coverage, rtl, crossings, gate simulation,
+mutants (all sampled ones caught), placement, grid, DRC, power, LVS, macros,
+IR drop, electrical, parasitics, slack (36 of 36 items) and corners. Its
+routing, clocks, SDC, constrained, exceptions, goals and record checks and the
+own checks after it did not end, so P2b's top has no verdict, and its figures
+were not recorded.
 
 3. Clock tree and flat checks
 =============================
