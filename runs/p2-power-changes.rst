@@ -169,5 +169,6 @@ check's five runs when writes do not clear the valid bit, and ``a_hit_data``
   upper-half gates, whose enable is ANDed with the row's accumulator enable.
 * Mutants of the power logic change no result and can survive; P2b's top
   caught all of its sampled mutants.
-* CI passed on a clean clone of 9466c81 (10 passed, 0 failed), in 1,749 s
-  beside P2b's sign-off run, over its 20-minute aim on the loaded machine.
+* CI passed on clean clones of 9466c81 (10 passed, 0 failed, 1,749 s beside
+  P2b's sign-off run, over its 20-minute aim on the loaded machine) and of
+  97dc6b6 (10 passed, 0 failed, 1,058 s).
