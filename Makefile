@@ -300,7 +300,26 @@ clock-skew: $(foreach level,$(SKEW_LEVELS),$(BUILD)/$(level)/final/final.odb)
 	    grep -h "^clock-skew:" $$log || tail -n 20 $$log; \
 	done; done; test $$failed -eq 0
 
-.PHONY: flat-timing clock-skew
+# Every endpoint constrained in the shift mode, whose scan hops run through the
+# clock gates, on each level's netlist of MODES_STAGE (the top with its tiles'
+# netlists). MODES_SDC hands the check other constraints, so that
+# tests/cases/rme_tile_shift_held.sdc must fail it.
+MODES_LEVELS ?= rme_tile rme_top
+MODES_MODES  ?= shift
+MODES_STAGE  ?= final/final
+MODES_SDC    ?=
+
+check-modes: $(foreach level,$(MODES_LEVELS),$(BUILD)/$(level)/$(MODES_STAGE).odb)
+	@mkdir -p $(FLAT_DIR)/logs
+	@failed=0; for level in $(MODES_LEVELS); do for mode in $(MODES_MODES); do \
+	    log=$(FLAT_DIR)/logs/check_modes_$${level}_$$mode.log; \
+	    BUILD_ROOT=$(BUILD) FLAT_DIR=$(FLAT_DIR) MODES_LEVEL=$$level MODES_MODE=$$mode MODES_SDC=$(MODES_SDC) \
+	    FLAT_TILE_NETLIST=$(BUILD)/rme_tile/$(MODES_STAGE).v FLAT_TOP_NETLIST=$(BUILD)/rme_top/$(MODES_STAGE).v \
+	        $(call timer,scripts/check_modes.tcl,$$log) || failed=1; \
+	    grep -h "^check-modes:" $$log || tail -n 20 $$log; \
+	done; done; test $$failed -eq 0
+
+.PHONY: flat-timing clock-skew check-modes
 
 # ==============================================================================
 # Power breakdown
@@ -397,7 +416,7 @@ equiv-top: $(BUILD)/rme_top/synth/synth.v
 SIGNOFF         ?= signoff
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_OPTIONS ?=
-OWN_CHECKS      := flat-timing clock-skew reset-states scan-shift lane-check equiv-top
+OWN_CHECKS      := flat-timing clock-skew check-modes reset-states scan-shift lane-check equiv-top
 SIGNOFF_LOGS    := $(BUILD)/signoff-logs
 
 signoff: $(foreach level,rme_tile rme_top,$(BUILD)/$(level)/final/final.gds) views-tile
@@ -538,7 +557,7 @@ EQUIV_BUDGET ?= 1200
 comma     := ,
 CI_CHECKS := lock,design,bench,coverage$(if $(filter 1 yes on true,$(MUTANTS)),$(comma)mutants)
 CI_LANES  := function-top function-tile \
-             flow-tile,flow-faults,equiv-tile,early-tile,early-top,floorplan-tile,floorplan-top,scan-shift
+             flow-tile,flow-faults,modes-tile,equiv-tile,early-tile,early-top,floorplan-tile,floorplan-top,scan-shift
 CI_STEPS  := $(subst $(comma), ,$(CI_LANES))
 
 # Each step's line goes to the screen as it ends and to its lane's file, which
@@ -628,6 +647,23 @@ ci-flow-faults: $(BUILD)/rme_tile/synth/synth.v $(BUILD)/rme_tile/3_global.odb $
 	    echo "fault equiv: caught"; grep -h "Verdict" $(CI_FAULTS)/equiv.log; \
 	else \
 	    echo "fault equiv: exit $$status, 1 and NOT-EQUIVALENT expected"; tail -n 5 $(CI_FAULTS)/equiv.log; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Shift-mode constraints of the placed tile
+# ------------------------------------------------------------------------------
+# The committed constraints must pass, and the tile's constraints with scan_en
+# held at 1 must fail on the endpoints that they leave untimed.
+ci-modes-tile: $(BUILD)/rme_tile/3_global.odb
+	$(MAKE) --no-print-directory check-modes MODES_LEVELS=rme_tile MODES_STAGE=3_global
+	@mkdir -p $(CI_FAULTS)
+	@if $(MAKE) --no-print-directory check-modes MODES_LEVELS=rme_tile MODES_STAGE=3_global \
+	        MODES_SDC=tests/cases/rme_tile_shift_held.sdc FLAT_DIR=$(CI_FAULTS)/modes > $(CI_FAULTS)/modes.log 2>&1; then \
+	    echo "fault shift_held: not caught"; exit 1; \
+	elif grep -q "check-modes: FAIL check_setup: .* unconstrained endpoints" $(CI_FAULTS)/modes.log; then \
+	    echo "fault shift_held: caught"; grep -h -m1 "FAIL check_setup" $(CI_FAULTS)/modes.log; \
+	else \
+	    echo "fault shift_held: stopped, but not by its check"; tail -n 5 $(CI_FAULTS)/modes.log; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------

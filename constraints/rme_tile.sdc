@@ -6,8 +6,9 @@
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Without SIGNOFF_MODE (the flow) the clock runs at its functional period and
-# scan_en stays free, so that shift paths are repaired for hold as well.
+# Without SIGNOFF_MODE (the flow) the clock runs at its functional period. The
+# flow and the shift mode leave scan_en free, so that the shift paths are timed
+# and repaired for hold.
 if {[info exists ::SIGNOFF_MODE]} {
     set timing_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -35,10 +36,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$timing_mode eq "func"} {
     # Functional mode: the scan multiplexers and clock-gate test enables are off.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$timing_mode eq "shift"} {
-    # Shift mode: every flop loads its scan input and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
 }
+
+# Shift mode leaves scan_en free. Held at 1 by case analysis, a clock gate's
+# test enable would let the timer pass no clock edge through the gate, and every
+# register and SRAM behind a gate would go untimed. Free, the gates pass the
+# clock, the scan hops and the scan_en paths are timed at the shift period, and
+# the functional paths that come with them meet 10 ns by far.
 
 # ------------------------------------------------------------------------------
 # On-chip variation
@@ -82,9 +86,9 @@ set_output_delay {*}$outside -min 0   [all_outputs]
 # Test ports in the flow
 # ------------------------------------------------------------------------------
 # scan_en, scan_in and scan_out change only while the 10 ns shift clock runs,
-# and the sign-off modes hold scan_en by case analysis. The flow leaves them
-# free so that the shift paths are repaired for hold, and bounds their setup by
-# the shift period instead of the functional one.
+# and only the functional mode holds scan_en by case analysis. The flow leaves
+# them free so that the shift paths are repaired for hold, and bounds their
+# setup by the shift period instead of the functional one.
 if {$timing_mode eq "flow"} {
     set test_in  [get_ports {scan_en scan_in[0] scan_in[1]}]
     set test_out [get_ports {scan_out[0] scan_out[1]}]

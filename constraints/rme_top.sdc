@@ -6,8 +6,9 @@
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Without SIGNOFF_MODE (the flow) the clocks run at their functional periods and
-# scan_en stays free, so that shift paths are repaired for hold as well.
+# Without SIGNOFF_MODE (the flow) the clocks run at their functional periods.
+# The flow and the shift mode leave scan_en free, so that the shift paths are
+# timed and repaired for hold.
 if {[info exists ::SIGNOFF_MODE]} {
     set timing_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -42,10 +43,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$timing_mode eq "func"} {
     # Functional mode: the scan multiplexers and clock-gate test enables are off.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$timing_mode eq "shift"} {
-    # Shift mode: every flop loads its scan input and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
 }
+
+# Shift mode leaves scan_en free. Held at 1 by case analysis, a clock gate's
+# test enable would let the timer pass no clock edge through the gate, and every
+# register and SRAM behind a gate would go untimed. Free, the gates pass the
+# clock, the scan hops and the scan_en paths are timed at the shift period, and
+# the functional paths that come with them meet 10 ns by far.
 
 # ------------------------------------------------------------------------------
 # On-chip variation
@@ -133,10 +137,10 @@ if {$timing_mode eq "func"} {
 }
 
 # scan_en, scan_in and scan_out change only while the 10 ns shift clocks run,
-# and the sign-off modes hold scan_en by case analysis. The flow leaves them
-# free so that the shift paths are repaired for hold, and bounds their setup by
-# the shift period instead of the functional ones; scan_en also reaches the
-# pclk flops, where the bound replaces that of the crossing.
+# and only the functional mode holds scan_en by case analysis. The flow leaves
+# them free so that the shift paths are repaired for hold, and bounds their
+# setup by the shift period instead of the functional ones. scan_en also
+# reaches the pclk flops, where the bound replaces that of the crossing.
 if {$timing_mode eq "flow"} {
     set_max_delay 10000 -from [concat $test_in [get_ports {scan_in[8]}]]
     set_max_delay 10000 -to   [concat $test_out [get_ports {scan_out[8]}]]

@@ -106,14 +106,15 @@ proc read_parasitics {spefs} {
 }
 
 # ------------------------------------------------------------------------------
-# Constraints, func mode
+# Constraints of one mode
 # ------------------------------------------------------------------------------
 # Warnings about parasitics come out here too, at the first timing update;
 # the annotation count judges them.
-proc read_constraints {level} {
-    set ::SIGNOFF_MODE     func
+proc read_constraints {level {mode func} {sdc ""}} {
+    if {$sdc eq ""} { set sdc constraints/$level.sdc }
+    set ::SIGNOFF_MODE     $mode
     set ::clock_tree_built 1
-    with_output_to_variable messages [list read_sdc constraints/$level.sdc]
+    with_output_to_variable messages [list read_sdc $sdc]
     set warnings {}
     foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages] {
         if {![regexp {parasitics|\.spef} $line]} { lappend warnings $line }

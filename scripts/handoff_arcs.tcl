@@ -34,8 +34,8 @@ foreach tile $tiles {
 }
 
 # Shift mode times the scan ports at the shift clocks and leaves scan_en free,
-# as the hand-off's shift constraints do: the timer passes no clock edge
-# through a clock gate whose test enable is held at 1.
+# as the shift constraints do: the timer passes no clock edge through a clock
+# gate whose test enable is held at 1.
 if {$mode eq "shift"} {
     create_clock -name clk  -period 10000.0 [get_ports clk]
     create_clock -name pclk -period 10000.0 [get_ports pclk]

@@ -148,18 +148,6 @@ foreach line [split $text \n] {
         set replacement [dedent [choose_branch $trimmed]]
     }
 
-    # The shift branch holds scan_en at 1 for sign-off. A timer that holds a
-    # clock gate's test enable at 1 passes no clock edge through the gate
-    # (OpenSTA), so the standalone file leaves scan_en free instead.
-    if {$mode eq "shift" && [string first "set_case_analysis 1" $replacement] >= 0} {
-        set replacement [join {
-            "# Shift mode. scan_en is left free, because a timer that holds a clock"
-            "# gate's test enable at 1 may pass no clock through the gate; the shift"
-            "# paths are timed, and the functional paths that come with them meet the"
-            "# 10 ns period by far."
-        } \n]
-    }
-
     if {$replacement eq ""} {
         set comments {}
         continue
