@@ -358,7 +358,8 @@ against the RTL, in which a held step issues no read and so never sets the tag.
        state after scan was not given.
      - low
      - Kept as before the gates, since each gate's test enable is ``scan_en`` as every other gate's.
-       Functional operation after scan starts with a core reset, which clears the valid bit.
+       Functional operation after scan starts with both resets. The core reset clears the valid bit,
+       and the APB reset clears the bridge's request, which shift can leave at 1.
      - Scan shift simulation through every chain (release run).
    * - R31
      - The lane check's rule that no tile clock gate is enabled in reset does not list the new upper-half

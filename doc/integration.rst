@@ -209,12 +209,25 @@ mean itself is not in the run records, and neither is any arrival of ``pclk``. A
 hand-off netlist, SPEF and constraints of each corner gives both, as the mean of the arrivals at the register
 clock pins of each domain.
 
-Two conditions on the clocks follow from the handshake between the domains (Winkle-RME interface, sections
-6.2 and 6.3). The core's reset status is stretched to 20 ``clk`` cycles so that the bridge sees it for three
-``pclk`` periods, which needs a ``pclk`` period of at most 20 x 889 / 3 = 5.9 ns with ``clk`` at 889 ps. The
-core must also see ``preset_n`` rise before the bridge raises its first request, which needs ``clk`` to run
-with a period below about 3 ns whenever ``preset_n`` rises. The testbench and the reset simulation ran
-``clk`` at 889 ps and ``pclk`` at 5 ns only.
+The handshake between the domains and the core's reset status (Winkle-RME interface, sections 5.3, 6.2
+and 6.3) need the ``pclk`` period Tp to lie between one third of the ``clk`` period Tc and 11 Tc, both
+bounds excluded, and the phase between the clocks is free. The two bounds are derived as follows:
+
+- The bridge raises its first request after an APB reset three ``pclk`` periods after its synchronizer
+  first samples ``preset_n`` high, and the core samples ``preset_n`` high within one ``clk`` period of its
+  rise. The core arms only if it samples ``preset_n`` high at an edge before the one at which it first
+  samples the request, or the first access never ends, so 3 Tp > Tc.
+- With R as in Winkle-RME interface, section 6.2, the reset status falls at edge R + 23, and the core arms
+  only on a request that it samples low at edge R + 22 or later. An access whose PSEL is first sampled
+  high at the first rising edge of ``pclk`` after ``rst_n`` rises raises its request one edge later,
+  within two ``pclk`` periods of the rise, and the bridge refuses it. That request must therefore reach
+  the core by edge R + 22, so that it is never performed, which gives 2 Tp < 22 Tc. The status, set for
+  at least 23 ``clk`` cycles, is then always seen by the bridge.
+
+The setup and clock-to-output times of the flip-flops narrow both bounds slightly. Timing is closed at the
+periods of the table, so neither clock may run faster. With ``clk`` at 889 ps the ``pclk`` period can
+therefore range from 5 ns to below 9.78 ns, and with ``pclk`` at 5 ns the ``clk`` period from 889 ps to
+below 15 ns. The testbench and the reset simulation ran ``clk`` at 889 ps and ``pclk`` at 5 ns only.
 
 5.2 Resets
 ----------

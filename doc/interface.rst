@@ -220,8 +220,8 @@ targets by the following rules:
 
 A phantom map writes nothing but is handed on as complete. Its words count as written and each of its
 rows takes its slot in turn, so the slot rings and the sequencer never lose step. It is computed like any
-other map, on whatever its slots hold, its phases release its slots as those of any map do, and it
-counts as a completed map in MAP_PERIOD.
+other map, on whatever its slots hold, and its phases release its slots as those of any map do. A
+phantom search map counts as a completed map in MAP_PERIOD.
 
 A target's record carries the OR of its maps' flags. A flagged record holds the track that opened the
 target and its error bit, and its score, position and scale are unspecified. Every flagged map sets
@@ -321,8 +321,8 @@ Address          Name          Access      Reset         Content
 0x000            ID            RO          0x524D_4501   identification
 0x004            CTRL          RW          0x0000_0000   bit 0 PAUSE, bit 1 IRQ_EN
 0x008            STATUS        RO, W1C     0x0000_0000   bit 0 ERROR (W1C), bit 1 BUSY, bit 2 HELD
-0x00C            MAP_PERIOD    RO          0x0000_0000   bits 15:0 last map period, bits 31:16 maps
-                                                         completed
+0x00C            MAP_PERIOD    RO          0x0000_0000   bits 15:0 last map period, bits 31:16 search
+                                                         maps completed
 0x010            RECORDS       RO          0x0000_0000   bits 15:0 records sent, bits 31:16 flagged records
                                                          sent
 0x014            INFLUENCE     RW          0x0000_0000   bits 15:0 influence a (UQ0.16)
@@ -345,7 +345,8 @@ The fields with behaviour beyond storage are described in the following table.
 Field                           Behaviour
 ==============================  ======================================================================
 CTRL.PAUSE                      holds the array at the next decision, so every lane holds four edges
-                                later, and a drain in progress holds with it
+                                later, and a drain in progress holds with it. The loader goes on
+                                taking beats into free slots
 CTRL.IRQ_EN                     enables ``irq``
 STATUS.ERROR                    set by every flagged map, sticky, cleared by writing 1
 STATUS.BUSY                     1 while the loader holds a beat or is framing a map, a map is
@@ -354,8 +355,8 @@ STATUS.BUSY                     1 while the loader holds a beat or is framing a 
                                 only waits for a TLAST up to which it drops beats is not busy
 STATUS.HELD                     1 while PAUSE holds the array
 MAP_PERIOD[15:0]                clk cycles between the last steps of the last two maps, saturating at
-                                0xFFFF, counted from the end of the core reset for the first map
-MAP_PERIOD[31:16]               maps completed, phantom maps included, modulo 2^16
+                                0xFFFF, counted from edge R + 2 (section 6.2) for the first map
+MAP_PERIOD[31:16]               search maps completed, phantom search maps included, modulo 2^16
 RECORDS[15:0]                   records that left the result port, modulo 2^16, where a record
                                 transferred at edge T is counted at edge T + 2
 RECORDS[31:16]                  flagged records that left the result port, modulo 2^16, counted
@@ -388,7 +389,7 @@ to. It acts only on a request that rises after it has seen the request low while
 is never performed late or twice.
 
 ``irq`` is IRQ_EN and ERROR, taken from a core register through ``rme_sync`` into a ``pclk`` register. It
-follows a change of either bit within a few ``pclk`` cycles.
+follows a change of either bit within one ``clk`` cycle and four ``pclk`` cycles.
 
 6. Collisions and resets
 ========================
@@ -453,8 +454,8 @@ The core's reset status stays set for 20 cycles after the core registers leave r
 three ``pclk`` periods, and it is synchronized into the bridge. While the bridge sees it set, an APB
 access, including one already in flight, ends with PSLVERR = 1 and has no effect. An access that the
 core completed just before the reset began may instead end normally, and the order is free, since the
-reset clears the registers either way. An APB access that starts in the first ``pclk`` cycle after
-``rst_n`` rises ends with PSLVERR = 1 and no effect.
+reset clears the registers either way. An APB access whose PSEL is first sampled high at the first
+rising edge of ``pclk`` after ``rst_n`` rises ends with PSLVERR = 1 and no effect.
 
 6.3 APB reset alone
 -------------------
@@ -464,10 +465,11 @@ core ignores requests while its synchronized ``preset_n`` is low, and its synchr
 within three ``clk`` cycles, well before the bridge's own registers reset two or three ``pclk`` cycles
 after ``preset_n`` falls. An access in flight when ``preset_n`` falls is therefore performed once or not
 at all, and the order is free. The core must likewise see ``preset_n`` rise before the bridge can raise
-its first request, which holds while ``clk`` runs with a period below about 3 ns. While the bridge is in
-reset PREADY, PSLVERR and ``irq`` are low. After the reset the bridge raises a request only once it sees
-the acknowledge low. An APB access that starts in the first ``pclk`` cycle after ``preset_n`` rises is
-extended by wait states until the bridge leaves reset, and is then performed normally.
+its first request, which holds for the clock periods given in Winkle-RME integration notes, section 5.1,
+at any phase between the clocks. While the bridge is in reset PREADY, PSLVERR and ``irq`` are low. After
+the reset the bridge raises a request only once it sees the acknowledge low. An APB access whose PSEL is
+first sampled high at the first rising edge of ``pclk`` after ``preset_n`` rises is extended by wait states
+until the bridge leaves reset, and is then performed normally.
 
 6.4 Both resets
 ---------------

@@ -582,9 +582,9 @@ record enters the FIFO at that edge.
 =============
 
 The map period is the interval in ``clk`` cycles between the last steps of two consecutive maps, where
-the last step of a map is counted when its 256th drained value reaches the post-processor. The first
-map's period counts from the end of the core reset. The longest period with 32 lanes and a continuous
-input stream is built up in the following table.
+the last step of a map is counted when its 256th drained value reaches the post-processor. The period of
+the first map after a core reset is counted from edge R + 2 (Winkle-RME interface, section 6.2). The
+longest period with 32 lanes and a continuous input stream is built up in the following table.
 
 ==================================================================  ======
 Item                                                                Cycles
@@ -683,14 +683,14 @@ away, and stage B reaches the farthest tile pin within half the spine height and
 8.3 Layers and power
 --------------------
 
-The top routes signals on M1 to M7. Its grid has rails on M1 and M2, straps on M5, M6 and M7 at the
-tile's 5.4 um pitch, and a mesh of 2 um straps every 6 um for each rail on M8 and M9 over the whole die,
-the keep-out included. Nothing else crosses the keep-out. The tiles' M6 supply pins meet the M7 straps,
-and the SRAMs' M4 supply bars meet the M5 straps. The 3 % IR-drop limit is divided between the levels,
-since their drops add. The tile gets 1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV), measured from
-feed points on M9 at the SoC's bump pitch. The requirements give no pitch, so the top's sign-off run
-assumes bumps every 80 um for each rail in both directions, with the VSS sites half a pitch off the VDD
-ones and a 16 um pad at each site, and feeds every M9 strap under a pad at points 2 um apart
+The top routes signals on M2 to M7. Its grid has rails on M1 and M2, straps on M5 and M7 at the tile's
+5.4 um pitch and on M6 at 10.8 um, and a mesh of 2 um straps every 6 um for each rail on M8 and M9 over
+the whole die, the keep-out included. Nothing else crosses the keep-out. The tiles' M6 supply pins meet
+the M7 straps, and the SRAMs' M4 supply bars meet the M5 straps. The 3 % IR-drop limit is divided between
+the levels, since their drops add. The tile gets 1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV),
+measured from feed points on M9 at the SoC's bump pitch. The requirements give no pitch, so the top's
+sign-off run assumes bumps every 80 um for each rail in both directions, with the VSS sites half a pitch
+off the VDD ones and a 16 um pad at each site, and feeds every M9 strap under a pad at points 2 um apart
 (``scripts/bump_sources.py``). The tile is fed over its M6 supply pins. Each SRAM is modelled at 4 mW,
 36 mW for the nine. The drops come from the sign-off run of each level, and they are estimates since
 they rest on that SRAM model. The split holds the sum of the two levels' drops within 3 %, so each
@@ -727,9 +727,19 @@ smallest gate left its branch the latest of the tree. The tile's tree is built i
 tree is balanced for skew alone: a tree built to time the data paths hung whole gated branches of the
 feeders up to 120 ps late. It balances each tile's clock pin by the largest insertion that the tile's
 timing view gives, which put the tiles' registers about 40 ps ahead of the top's. The top's clock stage
-therefore adds delay cells on each tile pin until the pin's arrival plus the tile's mean register latency
-(187 ps at SS, from the tile's extracted run) meets the mean arrival of the top's registers, and a copy
-of the leaf's driver on every leaf whose sinks all come more than 90 ps ahead of the latest register. The slack and the SLVT share of each level come from its sign-off run. The port budgets leave the following times inside the block.
+then takes three steps, with a skew aim of 80 ps that leaves 20 ps of the 100 ps to routing and the
+tiles' pins:
+
+- Each tile pin gets delay cells (BUFx2, at most four) until the pin's arrival plus the tile's mean
+  register latency (207.6 ps at SS, from the tile's final database with extracted parasitics) comes
+  within 12 ps of the mean arrival of the top's registers.
+- A clock gate whose latest register comes more than half the aim (40 ps) after that mean takes its
+  clock from the input of the tree buffer that drives it, one tree level up.
+- A copy of the leaf's driver goes on every leaf whose earliest sink comes more than the aim ahead of the
+  latest register, in up to three rounds.
+
+The slack and the SLVT share of each level come from its sign-off run. The port budgets leave the
+following times inside the block.
 
 ====================  ========  ================  ===================================
 Interface             Clock     Input or output   Time left inside the block
@@ -795,15 +805,17 @@ Scan is full scan with every register replaced by a scan flip-flop. ASAP7's scan
 inverted output, so the chains invert, and the flow replaces the flip-flops after the floorplan and
 stitches them by placement. Each tile has two chains. Top chain k (0 to 7) runs from ``scan_in[k]``
 through the two chains of ``u_tile<k>`` and then a top segment to ``scan_out[k]``, so every tile pin
-keeps the net that the RTL gives it. Chain 8 holds the ``pclk`` domain. No chain ends on the first stage of a synchronizer. Every register group with an enable has a
-clock gate with a test enable (lanes, the accumulators' upper halves, slice registers, feeder words,
-the exemplar word register and post-processor stages), and so has each SRAM's clock. In shift every
-register and every SRAM therefore gets every edge, as before the SRAM gates were added, and the SRAMs
-read and write at the shifted ``ce_in``, ``we_in`` and addresses. In capture an SRAM is clocked only
-when its ``ce_in`` is high, as in functional mode. Scan leaves the SRAMs' contents, the exemplar tag and
-the word register undefined, so functional operation after scan starts with a core reset, which clears
-the tag's valid bit. The
-chain lengths come from the flow's stitching step and are checked by the scan shift simulation.
+keeps the net that the RTL gives it. Chain 8 holds the ``pclk`` domain. No chain ends on the first stage
+of a synchronizer. Every register group with an enable has a clock gate with a test enable (lanes, the
+accumulators' upper halves, slice registers, feeder words, the exemplar word register and post-processor
+stages), and so has each SRAM's clock. In shift every register and every SRAM therefore gets every edge,
+and the SRAMs read and write at the shifted ``ce_in``, ``we_in`` and addresses. In capture an SRAM is
+clocked only when its ``ce_in`` is high, as in functional mode. Scan leaves the SRAMs' contents, the
+exemplar tag, the word register and the ``pclk`` domain undefined, so functional operation after scan
+starts with both resets. The core reset clears the tag's valid bit. The APB reset clears the bridge's
+request, which shift can leave at 1 with the bridge idle, and the core never acts on such a request
+(Winkle-RME interface, section 5.3), so an access would never end. The chain lengths come from the flow's
+stitching step and are checked by the scan shift simulation.
 
 10. Verification
 ================
