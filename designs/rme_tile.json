@@ -56,7 +56,8 @@
       "+test=extremes",
       "+test=regs",
       "+test=positions",
-      "+test=tail"
+      "+test=tail",
+      "+test=shift"
     ],
     "instance": "dut.u_tile0"
   },

@@ -68,7 +68,8 @@
       "+test=extremes",
       "+test=regs",
       "+test=positions",
-      "+test=tail"
+      "+test=tail",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -453,25 +453,26 @@ so its path to the gate is about half of the accumulate loop.
 5.7 Assertions
 --------------
 
-The RTL carries the following assertions:
+The RTL carries the following assertions, all of them in simulation-only code:
 
 - in the spine, every reset copy holds the same value, unknown values included (``a_reset_copies``), the
   depth-3 copies equal ``adv`` delayed by three edges, the tiles take the hold from the depth-2 copies,
   and at most one tile drains in a cycle,
 - in the exemplar reader, the operand register only ever loads the word read for its own step, the
   clock enable of ``u_ebank`` is high exactly for a logical read that misses or a loader write
-  (``a_bank_read``), and a hit follows a bank read of the same address with no write and no reset since
-  (``a_hit_tag``, simulation only),
-- in each lane (simulation only), the upper half of the accumulator is clocked on every accumulate
-  whose next value differs from it in bits 31 to 16 (``a_high_half``),
+  (``a_bank_read``), a hit follows a bank read of the same address with no write and no reset since
+  (``a_hit_tag``), and a hit gives the word that the bank holds at its address (``a_hit_data``, in
+  ``rme_top``),
+- in each lane, the upper half of the accumulator is clocked on every accumulate whose next value
+  differs from it in bits 31 to 16 (``a_high_half``),
 - in the exemplar reader and the feeders, a read is followed by an advancing edge, and a port never
   takes a read and a write in one cycle,
 - in the sequencer, a slice load is issued only when the shadow allows it, a word is sent only with
   room, a third map starts its drain only with room in the record FIFO, and the feed is never behind the
   computation nor more than two maps ahead,
-- in the sequencer (simulation only), the 256th value of a map reaches the post-processor within 16
-  counted cycles after the decision of the map's last DRAIN step (``a_drain_tail``), where a cycle is
-  not counted only if the array holds in it while PAUSE is set or the loader asks for an exemplar hold,
+- in the sequencer, the 256th value of a map reaches the post-processor within 16 counted cycles after
+  the decision of the map's last DRAIN step (``a_drain_tail``), where a cycle is not counted only if the
+  array holds in it while PAUSE is set or the loader asks for an exemplar hold,
 - at the ports, no beat is transferred on an edge at which the loader's reset copy is low
   (``a_feat_reset``), and ``m_res_tvalid`` is low in every cycle that follows one in which the
   post-processor's reset copy was low (``a_res_reset``),
@@ -482,8 +483,12 @@ The RTL carries the following assertions:
   (``a_access_reset``),
 - in the tile, the chunk buffer never overflows, and the next slice is full whenever ``ctl_load``
   arrives,
-- in the post-processor (simulation only), maps arrive whole and in scale order, every interior peak has
-  d > 0, no third map starts with the record FIFO full, and no record is pushed into a full FIFO.
+- in the post-processor, maps arrive whole and in scale order, every interior peak has d > 0, no third
+  map starts with the record FIFO full, and no record is pushed into a full FIFO.
+
+Shift leaves the registers that these assertions read undefined (section 9.4), so every assertion is
+off from the first ``clk`` edge with ``scan_en`` at 1 until the next core reset has acted, the cycles
+between the shift and that reset included. The lanes have no reset of their own and follow their tile.
 
 6. Post-processing
 ==================
@@ -854,6 +859,9 @@ Run                    Content
                        row, and a train of pauses in every drain of a held map, timed so that
                        pauses hold all 256 drain steps, with targets added until they do
 ``+test=regs``         register access, strobes, read-only and unmapped addresses
+``+test=shift``        a scan shift of 200 to 600 cycles at 10 ns in mid-traffic with the
+                       design's assertions armed, then both resets and two targets, with no
+                       claim on the ports from the first shift edge until the resets act
 =====================  =======================================================================
 
 The testbench reaches the design through its ports only, because the sign-off command also runs it on

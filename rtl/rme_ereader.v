@@ -159,40 +159,49 @@ module rme_ereader (
             ctl_q <= ctl3;
     end
 
+`ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until this unit's reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
     // The operand loads the word read on the previous cycle, at the address
     // of its own step.
     property p_operand_word;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         op_load |-> ($past(port_ce) && !$past(port_we) && ($past(ram_addr) == $past(addr1, 2)) && $past(read1, 2));
     endproperty
     a_operand_word: assert property (p_operand_word);
 
     // A read is issued only when the edge that captures it advances.
     property p_read_advances;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         (port_ce && !port_we) |=> adv3;
     endproperty
     a_read_advances: assert property (p_read_advances);
 
     // The port never sees a read and a write in one cycle.
     property p_port_single;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         !(read1 && wr_en);
     endproperty
     a_port_single: assert property (p_port_single);
 
     // The bank is clocked for a write or a read that misses, and never else.
     property p_bank_read;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         ram_ce == ((port_ce && !port_we && !hit2) || port_we);
     endproperty
     a_bank_read: assert property (p_bank_read);
 
-`ifndef SYNTHESIS
     // A hit reads the word register, which holds the bank's word at the
     // tagged address: the last miss read that address, and no write came
     // after it.
@@ -211,7 +220,7 @@ module rme_ereader (
     end
 
     property p_hit_tag;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         (port_ce && !port_we && hit2) |-> (!write_since_miss && last_miss_addr == ram_addr);
     endproperty
     a_hit_tag: assert property (p_hit_tag);

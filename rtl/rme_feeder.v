@@ -109,29 +109,40 @@ module rme_feeder (
                  | ({64{chunk_sel3[2]}} & word_q[191:128])
                  | ({64{chunk_sel3[3]}} & word_q[255:192]);
 
+`ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until this unit's reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
     // The word register loads only the word read on the previous cycle.
     property p_word_read;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         word_load |-> ($past(ram_ce) && !$past(ram_we));
     endproperty
     a_word_read: assert property (p_word_read);
 
     // A read is issued only when the edge that captures it advances.
     property p_read_advances;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         (ram_ce && !ram_we) |=> adv3;
     endproperty
     a_read_advances: assert property (p_read_advances);
 
     // The port never sees a read and a write in one cycle.
     property p_port_single;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         !(read1 && wr_en);
     endproperty
     a_port_single: assert property (p_port_single);
+`endif
 
 endmodule

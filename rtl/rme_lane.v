@@ -98,9 +98,11 @@ module rme_lane (
 
 `ifndef SYNTHESIS
     // Upper half
-    // Every accumulate that would change bits 31 to 16 opens their gate.
+    // Every accumulate that would change bits 31 to 16 opens their gate. The
+    // lane has no reset of its own, so the check rests in the shift window of
+    // its tile.
     a_high_half : assert property (
-        @(posedge clk)
+        @(posedge clk) disable iff (rme_tile.shift_window)
         (accum_enable === 1'b1 && !drain_q && !first_q && sum[31:16] !== accum_q[31:16]) |-> high_change
     ) else $error("rme_lane: upper accumulator half changed behind a shut gate");
 `endif

@@ -547,26 +547,37 @@ module rme_loader (
     // A loader that waits for a TLAST to drop beats up to it holds no work
     assign busy = ((state != S_IDLE) & (state != S_DISCARD)) | (|entry_valid);
 
+`ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until this unit's reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
     // A search write never meets a feeder read, and an exemplar write never
     // meets an exemplar read.
-    a_search_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(search_read1 && (|search_write)));
-    a_exemplar_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(exemplar_read1 && exemplar_write));
+    a_search_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window) !(search_read1 && (|search_write)));
+    a_exemplar_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window) !(exemplar_read1 && exemplar_write));
 
     // A push never lands on an occupied entry.
-    a_push_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !entry_valid[write_ptr]);
+    a_push_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window) push |-> !entry_valid[write_ptr]);
 
     // TREADY is high exactly while an entry is free, one cycle after reset
     // excepted. The antecedent samples the reset copy as well, since the
     // disable term reads its current value, which a reset of one cycle has
     // already raised again at the edge that checks the reset cycle.
-    a_ready_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_ready_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         (rst_n && $past(rst_n)) |-> (s_ready == ~(entry_valid[0] & entry_valid[1])));
 
     // Allocation never runs past the ring.
-    a_exemplar_ring: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) exemplar_in_use <= 4'd10);
+    a_exemplar_ring: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window) exemplar_in_use <= 4'd10);
+`endif
 
 endmodule

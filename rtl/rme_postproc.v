@@ -247,6 +247,15 @@ module rme_postproc (
     // Checks
     // ------------------------------------------------------------------------
 
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until this unit's reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
     reg [1:0] expected_scale;
     reg [8:0] values_taken;
     reg       pen_seen;
@@ -256,7 +265,7 @@ module rme_postproc (
             expected_scale <= 2'd0;
             values_taken <= 9'd256;
             pen_seen <= 1'b0;
-        end else begin
+        end else if (!shift_window) begin
             if (map_start) begin
                 a_map_whole: assert (!busy)
                     else $error("rme_postproc: a map started while the last one is in progress");

@@ -81,8 +81,17 @@ module rme_record_fifo (
     assign fire = pop;
 
 `ifndef SYNTHESIS
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until this unit's reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && !shift_window) begin
             a_push_room: assert (!(push && tail_valid && !pop))
                 else $error("rme_record_fifo: push into a full FIFO");
         end

@@ -321,12 +321,23 @@ module rme_regfile (
     assign bus_rdata = rdata;
     assign bus_slverr = slverr;
 
+`ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until the core reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
     // No access is performed while the reset status is set, so one that the
     // bridge refuses for a core reset has had no effect.
-    a_access_reset: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(access && reset_status));
+    a_access_reset: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window) !(access && reset_status));
+`endif
 
 endmodule

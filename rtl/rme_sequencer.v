@@ -579,24 +579,33 @@ module rme_sequencer (
     assign busy = loader_busy | compute_has_map | drain_pending | draining
                 | (value_count != 8'd0) | flush_active;
 
+`ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until this unit's reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
     // A load is issued only when the shadow holds its slice.
-    a_load_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) do_load |-> slice_ready);
+    a_load_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window) do_load |-> slice_ready);
 
     // The shadow never runs past the tile buffers.
-    a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) do_send |-> room);
+    a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window) do_send |-> room);
 
     // A third map drains only into a record FIFO with room.
-    a_drain_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_drain_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window)
         (drain_start && compute_pos == 2'd2) |-> (pp_ready && pp_room));
 
     // The feed is never behind the compute map, nor more than two maps ahead.
-    a_feed_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (feed_map - compute_map) <= 3'd2);
+    a_feed_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window) (feed_map - compute_map) <= 3'd2);
 
-`ifndef SYNTHESIS
     // The last value of a map reaches the post-processor within TAIL_STEPS
     // steps of its last drain step. Steps held by PAUSE or by an exemplar
     // write are not counted, every other cycle is.
@@ -620,7 +629,7 @@ module rme_sequencer (
         end
     end
 
-    a_drain_tail: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tail_open |-> (tail_steps <= TAIL_STEPS));
+    a_drain_tail: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || shift_window) tail_open |-> (tail_steps <= TAIL_STEPS));
 `endif
 
 endmodule

@@ -157,18 +157,29 @@ module rme_slice (
 
     assign lane_bytes = active_q[127:0];
 
+`ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until the tile's reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
     chunk_buffer_overflow : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || shift_window)
         (advance && push && count_q == DEPTH) |-> fill
     ) else $error("rme_slice: chunk pushed into a full buffer");
 
     next_slice_ready : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || shift_window)
         (advance && load) |-> next_full_q
     ) else $error("rme_slice: slice load with the next slice register empty");
+`endif
 
 endmodule

@@ -300,27 +300,38 @@ module rme_spine (
                  | result_term[4] | result_term[5] | result_term[6] | result_term[7];
     end
 
+`ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until the core reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && reset_bank === 1'b1);
+    end
+
     // Every reset copy holds the same value, unknown ones included.
     wire [7:0] reset_copies = {reset_pair, reset_loader, reset_bank, reset_sequencer, reset_postproc};
 
-    a_reset_copies: assert property (@(posedge clk) reset_copies === {8{reset_bank}});
+    a_reset_copies: assert property (@(posedge clk) disable iff (shift_window) reset_copies === {8{reset_bank}});
 
     // Every depth-3 copy equals the decision delayed by three edges, so each
     // lane holds on the fourth edge after the decision.
     wire [13:0] depth3_copies = {adv3_pair, adv3_feeder, adv3_ereader, adv3_stage_a};
 
-    a_depth3: assert property (@(posedge clk) disable iff (reset_bank !== 1'b1)
+    a_depth3: assert property (@(posedge clk) disable iff (reset_bank !== 1'b1 || shift_window)
         $past(reset_bank, 3) |-> (depth3_copies == {14{$past(adv0, 3)}}));
 
     // The tiles take the hold from the depth-2 copies.
-    a_tile_hold: assert property (@(posedge clk) disable iff (reset_bank !== 1'b1)
+    a_tile_hold: assert property (@(posedge clk) disable iff (reset_bank !== 1'b1 || shift_window)
         $past(reset_bank, 2) |-> (tile_hold == {8{~$past(adv0, 2)}}));
 
     // At most one tile drains at a time.
-    a_one_result: assert property (@(posedge clk) disable iff (reset_bank !== 1'b1) $onehot0(result_valid));
+    a_one_result: assert property (@(posedge clk) disable iff (reset_bank !== 1'b1 || shift_window) $onehot0(result_valid));
+`endif
 
 endmodule

@@ -232,13 +232,24 @@ module rme_tile #(
 
     assign res_data = res_data_q;
 
+`ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until the tile's reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
     result_pulse : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || shift_window)
         res_valid |-> $past(advance && drain_t2)
     ) else $error("rme_tile: res_valid without a drain edge");
+`endif
 
 endmodule

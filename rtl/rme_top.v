@@ -309,6 +309,20 @@ module rme_top (
     );
 
 `ifndef SYNTHESIS
+    // Scan shift
+    // In shift the test enable opens the gates of the word register and the
+    // SRAM, so the word register loads the read data on every edge while the
+    // tag stays valid. The hit flag below is registered, and the cycles
+    // between the shift and the reset still run on that state, so the checks
+    // of this level are off from the first shift edge until the core reset
+    // has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && bank_rst_n === 1'b1);
+    end
+
     // Exemplar word check
     // A hit must give the word that the bank holds at its address. The copy
     // follows the bank's writes, and words never written are not compared.
@@ -327,7 +341,7 @@ module rme_top (
     end
 
     a_hit_data : assert property (
-        @(posedge clk) disable iff (bank_rst_n !== 1'b1)
+        @(posedge clk) disable iff (bank_rst_n !== 1'b1 || shift_window)
         (ebank_hit && ebank_written[ebank_hit_addr]) |-> ebank_rd === ebank_copy[ebank_hit_addr]
     ) else $error("rme_top: exemplar word register differs from the bank");
 `endif
@@ -874,6 +888,7 @@ module rme_top (
         .irq_level         (irq_level)
     );
 
+`ifndef SYNTHESIS
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
@@ -881,12 +896,13 @@ module rme_top (
     // A unit is in reset from the edge at which its reset copy, sampled low,
     // resets its registers. No beat is taken on an edge that resets the
     // loader, since the beat would be lost.
-    a_feat_reset: assert property (@(posedge clk)
+    a_feat_reset: assert property (@(posedge clk) disable iff (shift_window)
         (loader_rst_n === 1'b0) |-> !(s_feat_tvalid && s_feat_tready));
 
     // No record is offered while the record FIFO holds its reset state. A
     // record taken on the edge that resets the FIFO has already left it.
-    a_res_reset: assert property (@(posedge clk)
+    a_res_reset: assert property (@(posedge clk) disable iff (shift_window)
         ($past(postproc_rst_n) === 1'b0) |-> !m_res_tvalid);
+`endif
 
 endmodule

@@ -365,9 +365,18 @@ module rme_window (
     assign pen_result = result_7;
 
 `ifndef SYNTHESIS
+    // Scan shift leaves these registers undefined, so the checks are off
+    // from the first shift edge until this unit's reset has acted.
+    reg  shifted = 1'b0;
+    wire shift_window = scan_en === 1'b1 || shifted;
+
+    always @(posedge clk) begin
+        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
+    end
+
     // The penalty pass uses stage 5 only while no response value is there.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !shift_window) begin
             a_penalty_slot: assert (!(pen_valid && valid_4))
                 else $error("rme_window: penalty pass collides with a response value");
         end
