@@ -52,6 +52,12 @@ FORCE:
 # ------------------------------------------------------------------------------
 # Stages of one level
 # ------------------------------------------------------------------------------
+# Every stage reads the settings, the constraints and the macros' views again,
+# so a change to any of them redoes it even when the stage before it comes out
+# the same.
+STAGE_INPUTS_rme_tile = flow/rme_tile/setup.tcl constraints/rme_tile.sdc $(MACROS_rme_tile)
+STAGE_INPUTS_rme_top  = flow/rme_top/setup.tcl constraints/rme_top.sdc $(MACROS_rme_top)
+
 # $(1): rme_tile or rme_top
 define level_rules
 
@@ -70,14 +76,14 @@ $(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/synth/synth.v constraints/$(1).sdc 
 		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(FLOW_LIB) $$(HOOKS) $$(MACROS_$(1)) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/3_global.sum: $(BUILD)/$(1)/2_floorplan.odb flow/$(1)/setup.tcl flow/$(1)/scan.tcl \
+$(BUILD)/$(1)/3_global.sum: $(BUILD)/$(1)/2_floorplan.odb $$(STAGE_INPUTS_$(1)) flow/$(1)/scan.tcl \
 		$$(FLOW_LIB) $$(HOOKS) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/4_place.sum: $(BUILD)/$(1)/3_global.odb flow/$(1)/setup.tcl $$(FLOW_LIB) $$(HOOKS) FORCE
+$(BUILD)/$(1)/4_place.sum: $(BUILD)/$(1)/3_global.odb $$(STAGE_INPUTS_$(1)) $$(FLOW_LIB) $$(HOOKS) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/5_clock.sum: $(BUILD)/$(1)/4_place.odb flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+$(BUILD)/$(1)/5_clock.sum: $(BUILD)/$(1)/4_place.odb $$(STAGE_INPUTS_$(1)) flow/$(1)/clock.tcl \
 		$$(FLOW_LIB) $$(HOOKS) FORCE
 	$$(stamp)
 
@@ -204,14 +210,14 @@ merge_gds = $(KLAYOUT) -zz -r $(MERGE_GDS_SCRIPT) -rd top=$(1) -rd in_def=$(2) -
 # $(1): rme_tile
 define route_rules
 
-$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_clock.odb flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/lib/route.tcl \
+$(BUILD)/$(1)/6_route.sum: $(BUILD)/$(1)/5_clock.odb $$(STAGE_INPUTS_$(1)) flow/$(1)/route.tcl flow/lib/route.tcl \
 		$$(FLOW_LIB) $$(HOOKS) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sum
 	$$(call run_stage,$(1),6_route,flow/lib/route.tcl)
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/6_route.odb flow/$(1)/setup.tcl flow/lib/final.tcl $$(FLOW_LIB) $$(HOOKS) FORCE
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/6_route.odb $$(STAGE_INPUTS_$(1)) flow/lib/final.tcl $$(FLOW_LIB) $$(HOOKS) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final.sum
