@@ -337,7 +337,7 @@ crossings check passed 7 of 7 items in run R5.
 ============  =======================================================  ========================================
 Scheme        Signals                                                  Reason
 ============  =======================================================  ========================================
-reset         ``rst_n``, ``preset_n``, in ``func``                     each enters only its two-flop
+reset         ``rst_n``, ``preset_n``, in ``func`` and ``shift``       each enters only its two-flop
                                                                        synchronizers
 synchroniser  ``u_apb_bridge.request``, ``u_regfile.ack``,             one ``rme_sync`` each
               ``u_regfile.irq_line``, ``u_regfile.reset_status``

@@ -41,8 +41,7 @@ vars = { SIGNOFF_MODE = "shift" }
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "preset_n"]
-modes  = ["func"]
-reason = "each raw reset enters only its domain's two-flop synchronizer"
+reason = "each raw reset enters only its domain's two-flop synchronizer, in shift as in the functional mode"
 
 [[crossing]]
 scheme = "synchroniser"
