@@ -15,7 +15,7 @@ include tools/tools.mk
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
-RTL_rme_tile := $(addprefix rtl/,rme_tile.v rme_lane.v rme_slice.v rme_clock_gate.v)
+RTL_rme_tile := $(addprefix rtl/,rme_tile.v rme_lane.v rme_slice.v rme_clock_gate.v rme_shift_window.v)
 RTL_rme_top  := $(sort $(wildcard rtl/*.v))
 
 KEEP_rme_tile := rme_lane rme_slice

@@ -4,7 +4,8 @@
     "rtl/rme_clock_gate.v",
     "rtl/rme_lane.v",
     "rtl/rme_slice.v",
-    "rtl/rme_tile.v"
+    "rtl/rme_tile.v",
+    "rtl/rme_shift_window.v"
   ],
   "inc": [],
   "clocks": [

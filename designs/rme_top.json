@@ -3,6 +3,7 @@
   "files": [
     "rtl/rme_sync.v",
     "rtl/rme_clock_gate.v",
+    "rtl/rme_shift_window.v",
     "rtl/rme_sram.v",
     "rtl/rme_lane.v",
     "rtl/rme_slice.v",

@@ -488,7 +488,8 @@ The RTL carries the following assertions, all of them in simulation-only code:
 
 Shift leaves the registers that these assertions read undefined (section 9.4), so every assertion is
 off from the first ``clk`` edge with ``scan_en`` at 1 until the next core reset has acted, the cycles
-between the shift and that reset included. The lanes have no reset of their own and follow their tile.
+between the shift and that reset included. Each unit takes this window from ``rme_shift_window``, a
+simulation-only module, and the lanes, which have no reset of their own, take their tile's.
 
 6. Post-processing
 ==================

@@ -304,14 +304,8 @@ module rme_peak (
     assign column_position = {2'b00, best_column, 2'b00} + {{5{column_offset[2]}}, column_offset};
 
 `ifndef SYNTHESIS
-    // Scan shift leaves these registers undefined, so the checks are off
-    // from the first shift edge until this unit's reset has acted.
-    reg  shifted = 1'b0;
-    wire shift_window = scan_en === 1'b1 || shifted;
-
-    always @(posedge clk) begin
-        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
-    end
+    wire shift_window;
+    rme_shift_window u_shift_window (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .window(shift_window));
 
     always @(posedge clk) begin
         if (rst_n && !shift_window && (phase_3 || phase_4) && !edge_2) begin

@@ -247,14 +247,8 @@ module rme_postproc (
     // Checks
     // ------------------------------------------------------------------------
 
-    // Scan shift leaves these registers undefined, so the checks are off
-    // from the first shift edge until this unit's reset has acted.
-    reg  shifted = 1'b0;
-    wire shift_window = scan_en === 1'b1 || shifted;
-
-    always @(posedge clk) begin
-        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
-    end
+    wire shift_window;
+    rme_shift_window u_shift_window (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .window(shift_window));
 
     reg [1:0] expected_scale;
     reg [8:0] values_taken;

@@ -162,14 +162,8 @@ module rme_slice (
     // Assertions
     // ------------------------------------------------------------------------
 
-    // Scan shift leaves these registers undefined, so the checks are off
-    // from the first shift edge until the tile's reset has acted.
-    reg  shifted = 1'b0;
-    wire shift_window = scan_en === 1'b1 || shifted;
-
-    always @(posedge clk) begin
-        shifted <= scan_en === 1'b1 || (shifted && rst_n === 1'b1);
-    end
+    wire shift_window;
+    rme_shift_window u_shift_window (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .window(shift_window));
 
     chunk_buffer_overflow : assert property (
         @(posedge clk) disable iff (!rst_n || shift_window)

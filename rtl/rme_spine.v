@@ -305,14 +305,8 @@ module rme_spine (
     // Assertions
     // ------------------------------------------------------------------------
 
-    // Scan shift leaves these registers undefined, so the checks are off
-    // from the first shift edge until the core reset has acted.
-    reg  shifted = 1'b0;
-    wire shift_window = scan_en === 1'b1 || shifted;
-
-    always @(posedge clk) begin
-        shifted <= scan_en === 1'b1 || (shifted && reset_bank === 1'b1);
-    end
+    wire shift_window;
+    rme_shift_window u_shift_window (.clk(clk), .rst_n(reset_bank), .scan_en(scan_en), .window(shift_window));
 
     // Every reset copy holds the same value, unknown ones included.
     wire [7:0] reset_copies = {reset_pair, reset_loader, reset_bank, reset_sequencer, reset_postproc};

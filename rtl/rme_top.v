@@ -316,12 +316,8 @@ module rme_top (
     // between the shift and the reset still run on that state, so the checks
     // of this level are off from the first shift edge until the core reset
     // has acted.
-    reg  shifted = 1'b0;
-    wire shift_window = scan_en === 1'b1 || shifted;
-
-    always @(posedge clk) begin
-        shifted <= scan_en === 1'b1 || (shifted && bank_rst_n === 1'b1);
-    end
+    wire shift_window;
+    rme_shift_window u_shift_window (.clk(clk), .rst_n(bank_rst_n), .scan_en(scan_en), .window(shift_window));
 
     // Exemplar word check
     // A hit must give the word that the bank holds at its address. The copy
