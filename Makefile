@@ -754,6 +754,7 @@ help:
 	@echo "signoff            both levels to GDS, both whole sign-off runs and the own checks"
 	@echo "flat-timing        setup and hold of the final top with its tiles linked flat"
 	@echo "clock-skew         core-domain clock skew, flat and in the tile alone"
+	@echo "check-modes        every endpoint constrained in the shift mode, both levels"
 	@echo "reset-states       four-state simulation through reset, RTL and netlists"
 	@echo "lane-check         lane freeze and operand latency in the RTL testbench"
 	@echo "equiv-top          proof of the top's synthesized netlist against its RTL"

@@ -187,24 +187,24 @@ Clock      ``func``    ``shift``   Loads
 =========  ==========  ==========  ===================================================================
 
 The ``clk`` tree is balanced for skew alone, with leaves of at most 24 registers within 20 um and the clock
-gates swapped for four times the drive of the RTL's. Delay cells on each tile clock pin (0 to 2 a tile, 9 in
-all, run R5) bring the pin's arrival plus the tile's mean register latency (187 ps at SS) to the mean arrival
-of the top's registers (Winkle-RME specification, section 9.1). The arrivals of ``clk`` from the port, driven
-by a BUFx4, were measured flat across both levels with the flow's extraction in run R5, and run R6 repeated
-the skew. They are given in the following table.
+gates swapped for four times the drive of the RTL's. Delay cells on each tile clock pin (3 or 4 a tile, 29
+in all, run S1) bring the pin's arrival plus the tile's mean register latency (207.6 ps at SS) to the mean
+arrival of the top's registers (Winkle-RME specification, section 9.1). The arrivals of ``clk`` from the
+port, driven by a BUFx4, were measured flat across both levels with the flow's extraction in run S1. They
+are given in the following table.
 
 ======  ==================  ===========  ===========  =========
 Corner  Top registers (ps)  SRAMs (ps)   Tiles (ps)   Skew (ps)
 ======  ==================  ===========  ===========  =========
-SS      490.0-551.3         503.2-515.1  496.4-560.6  70.6
-TT      366.5-417.1         379.0-385.3  371.1-415.8  50.5
-FF      295.6-341.1         303.4-309.4  298.7-333.3  45.4
+SS      655.3-738.9         664.1-700.9  655.4-737.4  83.6
+TT      483.0-551.1         489.6-519.7  479.7-548.1  71.5
+FF      382.7-444.7         388.9-417.8  377.3-439.4  67.4
 ======  ==================  ===========  ===========  =========
 
 The port budgets of section 7 count from the mean arrival of the port's clock at the block's registers, not
 from the clock pin. The SoC must balance its tree to the block's ``clk`` pin so that the SoC's registers at
 the feature and result streams see the edge at about that mean, and likewise for ``pclk``. The sign-off run's
-clocks check holds the registers on port paths near the mean at every corner, and it passed in run R5. The
+clocks check holds the registers on port paths near the mean at every corner, and it passed in run S1. The
 mean itself is not in the run records, and neither is any arrival of ``pclk``. A timing session on the
 hand-off netlist, SPEF and constraints of each corner gives both, as the mean of the arrivals at the register
 clock pins of each domain.
@@ -268,6 +268,10 @@ Mode       ``scan_en``  ``clk``     ``pclk``    Use
                                                 clock gates are open
 =========  ===========  ==========  ==========  ======================================================
 
+The ``shift`` constraints leave ``scan_en`` free rather than hold it at 1, because a timer passes no clock
+edge through a clock gate whose test enable is held constant at 1. Free, the clock reaches every register
+and SRAM behind a gate, so each scan hop, each SRAM pin and each path to ``scan_out`` is timed.
+
 ``scan_en`` drives the scan select of the scan flops and the test enable of the clock gates through a
 buffer tree, and it must be 0 in normal operation. No capture or at-speed test mode is constrained
 separately. A capture cycle has ``scan_en`` at 0 and uses the functional paths, which the ``func`` mode times.
@@ -316,8 +320,8 @@ Ports                             Clock     Input max   Output max  Inside the b
 ================================  ========  ==========  ==========  ======================================
 
 In the ``shift`` mode the scan ports have 4 ns in and out, four tenths of the 10 ns period, and the other
-ports keep their ``func`` budgets. The ``shift`` mode of run R5 met setup by +4,666.7 ps at SS and hold by
-+13.6 ps at FF.
+ports keep their ``func`` budgets. In run S1 the ``shift`` mode met setup by +3,969.5 ps at SS and hold by
++11.2 ps at FF at the top, and by +8,822.8 ps and +11.9 ps in the tile.
 
 8. Clock-domain crossings
 =========================
@@ -332,7 +336,7 @@ clocks and is not fixed, so the SoC's APB interconnect must accept any number of
 
 The crossings are declared to the sign-off run as given in the following table. The constraints bound each
 path between the domains to one core period (889 ps, clock latency ignored) and drop its hold check. The
-crossings check passed 7 of 7 items in run R5.
+crossings check passed 9 of 9 items in run S1.
 
 ============  =======================================================  ========================================
 Scheme        Signals                                                  Reason

@@ -5,12 +5,12 @@ Runs
 Each run that decided something has a record in this folder. The following
 table lists every run with the stage it reached. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5 % OCV and 27 ps / 8 ps
-uncertainty; before the clock tree the clocks are ideal and hold is shown
-only for reference. Overflow and DRC count are empty until a run reaches
-global and detailed routing. The timing of R1 to R10 and of P2b is the sign-off
+uncertainty; before the clock tree the clocks are ideal and hold is shown only
+for reference. Overflow and DRC count are empty until a run reaches global and
+detailed routing. The timing of R1 to R10, P2b and S1 is the sign-off
 command's, on extracted parasitics (setup at SS, hold at FF); the overflow is
-the number of gcell edges over capacity at global routing, and the area is
-the standard cells' without fill, with the tiles and SRAMs at the top. P2c's
+the number of gcell edges over capacity at global routing, and the area is the
+standard cells' without fill, with the tiles and SRAMs at the top. P2c's
 timing is the router's own, after routing.
 
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
@@ -38,6 +38,8 @@ R10  ca937a3  rme_top   routed      +43.9     0         +13.6      2         0  
 P2b  9466c81  rme_tile  routed      +38.0     0         +15.5      0         0    3,551
 P2c  2acf03f  rme_tile  routed      +25.2     0         +11.7      0         0    3,489
 P2c  2acf03f  rme_top   routed      +9.3      0         +14.0      0         0
+S1   d55d764  rme_tile  routed      +28.7     0         +11.9      0         0    3,489
+S1   d55d764  rme_top   routed      +25.7     0         +11.2      0         0    73,657
 ===  =======  ========  ==========  ========  ========  =========  ========  ===  ==========
 
 Records
@@ -85,3 +87,6 @@ The records are listed in the order of the runs.
 * ``p2-power-changes.rst``: run P2, the power changes on routed layouts: the
   tile at 11.01 mW and the top at 149.97 mW, the outline and clock fixes that
   followed, and what was not run.
+* ``s1-shift-mode.rst``: run S1, the shift mode timed through every clock
+  gate, the assertions off from scan shift until reset, and a whole sign-off
+  run that passed at both levels.
