@@ -11,10 +11,10 @@ nine ``fakeram7_256x256`` SRAMs and the other units of the engine (Winkle-RME sp
 built in ASAP7 for a core clock ``clk`` of 889 ps at SS (0.63 V, 100 C) and an APB clock ``pclk`` of 5 ns. The
 behaviour at the ports is specified in Winkle-RME interface.
 
-The tile passed the whole sign-off run in run R2 and the top in run R5. Run R6 rebuilt both levels from an
-empty build folder on commit ce4cbe7 and passed again with the same figures. The project's checks on the
-final layouts (flat timing and clock skew across both levels, the four-state reset simulation, the scan
-shift through all chains, and the floorplan, scan and SLVT rules) passed in both runs.
+Both levels passed the whole sign-off run in run S1 on commit d55d764, the tile with 27 checks and the top
+with 29. The project's checks on the final layouts (flat timing and clock skew across both levels, the
+constraints of the ``shift`` mode, the four-state reset simulation, the scan shift through all chains, and
+the floorplan, scan and SLVT rules) passed in the same run.
 
 The main figures of the block are given in the following table. The timing, power and IR drop of the top
 rest on the SRAM's typical-only view and a modelled SRAM power, and the IR drop also on an assumed bump feed,
@@ -23,16 +23,16 @@ so they are estimates (section 9).
 =====================  =========================================================  ========
 Figure                 Value                                                      Run
 =====================  =========================================================  ========
-Die                    494.86 x 353.43 um, 174,897 um2                            R5, R6
-Core                   1.08 um inside the die, 173,069 um2                        R5, R6
-Setup slack            +43.9 ps at SS, estimate                                   R5, R6
-Hold slack             +13.6 ps at FF, estimate                                   R5, R6
-Flat timing            +23.2 ps setup at SS, +12.6 ps hold at FF, estimate        R5, R6
-Core skew, flat        70.6 ps at SS, 50.5 ps at TT, 45.4 ps at FF                R5, R6
-Clock-pin slew         48.4 ps at TT, 60 ps allowed                               R5
-Power                  177.8 mW at TT, estimate                                   R5, R6
-Static IR drop         VDD 1.15 %, VSS 1.23 %, 2 % allowed, estimate              R5
-Synthesized cells      21,724 in the top, 20,740 in the tile                      R5, R2
+Die                    495.558 x 353.97 um, 175,413 um2                           S1
+Core                   1.08 um inside the die, 173,582 um2                        S1
+Setup slack            +25.7 ps at SS, estimate                                   S1
+Hold slack             +11.2 ps at FF, estimate                                   S1
+Flat timing            +15.7 ps setup at SS, +8.7 ps hold at FF, estimate         S1
+Core skew, flat        83.6 ps at SS, 71.5 ps at TT, 67.4 ps at FF                S1
+Clock-pin slew         top 43.7 ps, tile 53.2 ps at TT, 60 ps allowed             S1
+Power                  146.8 mW at TT, estimate                                   S1
+Static IR drop         VDD 1.26 %, VSS 1.16 %, 2 % allowed, estimate              S1
+Synthesized cells      22,762 in the top, 20,549 in the tile                      S1
 =====================  =========================================================  ========
 
 2. Outline and keep-out
@@ -43,19 +43,18 @@ Synthesized cells      21,724 in the top, 20,740 in the tile                    
 
 The block is a rectangle with its origin at the lower left corner. The floorplan script derives the width
 from the tile size and the keep-out (Winkle-RME specification, section 8.2) and snaps it to the placement
-site, and the height follows from the 1.4:1 aspect. The outline of run R5, rebuilt unchanged in run R6, is
-given in the following table.
+site, and the height follows from the 1.4:1 aspect. The outline of run S1 is given in the following table.
 
 =====================  ======================================================================
 Item                   Value
 =====================  ======================================================================
-Die                    x 0 to 494.86 um, y 0 to 353.43 um
-Core                   x 1.08 to 493.78 um, y 1.08 to 352.35 um
-Keep-out               x 144.95 to 184.95 um, y 0 to 40 um
-Tiles                  89.64 x 60.48 um, the north row at y 287.95 to 348.43 um (R0) and the
-                       south row at y 5 to 65.48 um (MX)
+Die                    x 0 to 495.558 um, y 0 to 353.97 um
+Core                   x 1.08 to 494.478 um, y 1.08 to 352.89 um
+Keep-out               x 145.186 to 185.186 um, y 0 to 40 um
+Tiles                  89.80 x 60.21 um, the north row at y 288.76 to 348.97 um (R0) and the
+                       south row at y 5 to 65.21 um (MX)
 SRAMs                  33.25 x 84 um each, in the bank block at the centre of the spine
-Signal layers          M1 to M7
+Signal layers          M2 to M7
 Supply pins            M9 straps of VDD and VSS
 =====================  ======================================================================
 
@@ -63,15 +62,15 @@ Supply pins            M9 straps of VDD and VSS
 ------------
 
 The keep-out is a 40 x 40 um square on the south edge for the SoC's thermal and process monitor, centred at
-a third of the die width (x = 164.95 um). It lies inside the block's rectangle. The block places no cells
+a third of the die width (x = 165.186 um). It lies inside the block's rectangle. The block places no cells
 and no rows in it and draws no wires on M1 to M7 in it. Only the block's M8 and M9 supply mesh crosses it
-(section 4.1). ``u_tile4`` and ``u_tile5`` stand 12 um west and east of it.
+(section 4.1). ``u_tile4`` and ``u_tile5`` stand 11.99 um west and 12.05 um east of it.
 
 The monitor can therefore use M1 to M7 inside the square. Its wires must leave through the south edge of the
 block on M7 or below, because the mesh covers the whole die on M8 and M9. The floorplan and scan check holds
 the routed top to these rules (``keep_out_blockages``, ``keep_out_cells`` and ``keep_out_wires``), and it
-passed with no rule failed in runs R5, R6 and R9. The LEF abstract of release run R9 leaves the square open
-on M1 to M7 and obstructed on M8 and M9, as its read-back in KLayout found.
+passed with no rule failed in run S1. The LEF abstract of release run R9 leaves the square open on M1 to M7
+and obstructed on M8 and M9, as its read-back in KLayout found.
 
 3. Pins
 =======
@@ -85,18 +84,18 @@ table, with the span of the edge that each may use. The exact places are in the 
 =====  =====  ======================  =============================================================  =====
 Edge   Layer  Span                    Ports                                                          Pins
 =====  =====  ======================  =============================================================  =====
-West   M4     y 65.48 to 287.95 um    feature stream, ``s_feat_tvalid``, ``s_feat_tdata[255:0]``,    268
+West   M4     y 65.21 to 288.76 um    feature stream, ``s_feat_tvalid``, ``s_feat_tdata[255:0]``,    268
                                       ``s_feat_tuser[8:0]``, ``s_feat_tlast`` in and
                                       ``s_feat_tready`` out
-East   M4     y 65.48 to 287.95 um    result stream, ``m_res_tvalid`` and ``m_res_tdata[63:0]``      66
+East   M4     y 65.21 to 288.76 um    result stream, ``m_res_tvalid`` and ``m_res_tdata[63:0]``      66
                                       out and ``m_res_tready`` in
-North  M5     x 132.95 to 196.95 um   APB (``apb_*``, 54 in and 34 out), ``irq``, ``clk``,           112
+North  M5     x 133.19 to 197.19 um   APB (``apb_*``, 54 in and 34 out), ``irq``, ``clk``,           112
                                       ``pclk``, ``rst_n``, ``preset_n``, ``scan_en``,
                                       ``scan_in[8:0]`` and ``scan_out[8:0]``
 =====  =====  ======================  =============================================================  =====
 
 The floorplan and scan check (rule ``pin_sides``) holds the signal pins to their edges and to M7 or below, and
-the supply pins to M9. It passed in runs R5 and R6.
+the supply pins to M9. It passed in run S1.
 
 4. Supplies
 ===========
@@ -139,10 +138,10 @@ the following:
 - feed points 2 um apart along each M9 strap of the net under the pad, nine points on each of two or three
   straps, 576 points for each net.
 
-At that feed run R5 measured a static drop of 1.15 % on VDD (8.03 mV) and 1.23 % on VSS (8.61 mV, at
-``u_tile7``), against the top's 2 %. The drop is computed at the typical corner (0.70 V) with the power of
-section 9. With the tile's 0.81 % of run R2 the two levels add to 2.04 % at most. Run R6 rebuilt the same
-layout and passed the same check. These figures are estimates.
+At that feed run S1 measured a static drop of 1.26 % on VDD (8.83 mV, at x, y = 317.7, 82.4 um) and 1.16 % on
+VSS (8.12 mV, at ``u_tile5``), against the top's 2 %. The drop is computed at the typical corner (0.70 V)
+with the power of section 9. With the tile's 0.64 % on VDD and 0.96 % on VSS the two levels add to 1.90 % on
+VDD and 2.12 % on VSS at most. These figures are estimates.
 
 The top's 2 % share holds only for a feed at least as good as the one analysed. The SoC must therefore feed
 each net through bumps at a pitch of 80 um or less in both directions, with the VSS bumps between the VDD
@@ -164,7 +163,7 @@ The same grid under 16 um pads, a trial of the IR solver        7.68 %, net not 
 M8 and M9 straps of 2 um every 8 um, M5 and M6 every 10.8 um,   2.94 % on VDD, 2.97 % on VSS  R3
 M7 every 21.6 um, 16 um pads
 Grid of section 4.1, 16 um pads                                 1.36 % on VDD, 1.31 % on VSS  R4
-Grid of section 4.1, 16 um pads, the signed-off layout          1.15 % on VDD, 1.23 % on VSS  R5
+Grid of section 4.1, 16 um pads, the signed-off layout          1.26 % on VDD, 1.16 % on VSS  S1
 ==============================================================  ============================  ===
 
 Only the static drop was analysed. Dynamic drop and current density in the grid were not checked.
@@ -251,9 +250,9 @@ section 6.4). With R the ``clk`` edge at which the synchronizer first samples ``
 feature beat can be transferred at edge R + 3. The core's reset status falls at edge R + 23, and until the
 bridge has seen it fall an APB access ends with PSLVERR = 1 and no effect. Boot software should therefore
 repeat an access that ends in PSLVERR after a reset. Each reset alone is specified in Winkle-RME interface,
-sections 6.2 and 6.3. The four-state reset simulation (runs R5 and R6) released both resets together after 40
-``clk`` cycles and found the five control outputs at 0 or 1 in the 600 cycles from the one in which the
-resets rose.
+sections 6.2 and 6.3. The four-state reset simulation (run S1) released both resets together after 40 ``clk``
+cycles and found the five control outputs at 0 or 1 in the 600 cycles from the one in which the resets
+rose.
 
 6. Modes and scan
 =================
@@ -292,8 +291,8 @@ ASAP7's scan flops have only an inverted output, so the chains invert (Winkle-RM
 9.4). No chain ends on the first stage of a synchronizer. The lengths and inversions of the chains are not
 in the run records. The scan shift simulation on the final netlists (``make scan-shift
 SCAN_STAGE=final/final``) prints both for each chain, and it shifted 9 of 9 chains of the top and 2 of 2 of
-the tile in runs R5 and R6. In the ``func`` mode ``scan_out`` follows the last flop of each chain and must not
-be read.
+the tile in run S1. In the ``func`` mode ``scan_out`` follows the last flop of each chain and must not be
+read.
 
 7. Port budgets
 ===============
@@ -363,10 +362,10 @@ rest on it:
 
 - Timing. The SRAM's delays at all corners come from its typical view, with a 10 % derate in place of the
   5 % OCV of the other cells, so its clock-to-output of 218 ps is timed as 240 ps. The setup and hold
-  slacks of the top are estimates, in the sign-off runs and in the flat timing (runs R5 and R6).
-- Power. Each SRAM is modelled at 4 mW, 36 mW for the nine. The top's power of 177.8 mW (runs R5 and R6),
-  of which 157.9 mW lie in the tiles and SRAMs (run R5), is an estimate. It is computed at the typical corner
-  with the activity of the sustained-workload run of the testbench.
+  slacks of the top are estimates, in the sign-off run and in the flat timing (run S1).
+- Power. Each SRAM is modelled at 4 mW on top of the power of its typical view, 42.9 mW for the nine. The
+  top's power of 146.8 mW, of which 131.0 mW lie in the tiles and SRAMs (run S1), is an estimate. It is
+  computed at the typical corner with the activity of the sustained-workload run of the testbench.
 - IR drop. The drop of section 4.2 rests on that power and on the assumed bump feed, so it is an estimate.
 
 No port path reaches an SRAM pin, since each input ends at a register and each output comes from one
@@ -407,17 +406,17 @@ File                          Content
 The top's netlist holds the tiles and the SRAMs as cells. A simulation of ``rme_top_sim.v`` therefore needs
 ``rme_tile_sim.v`` and an SRAM model (the project's simulations use ``tb/models/fakeram7_256x256.v``). A
 timing run of the top needs the tile's Liberty views, or its netlist and SPEF under each ``u_tileN``, and the
-kit's SRAM view. The sign-off run of the top times each tile by its Liberty view, and the flat timing of runs
-R5 and R6 checked the same paths cell by cell. The Liberty views are written without a driving cell on the
+kit's SRAM view. The sign-off run of the top times each tile by its Liberty view, and the flat timing of
+run S1 checked the same paths cell by cell. The Liberty views are written without a driving cell on the
 ports, so the SoC's drivers are added when the block is timed in place.
 
-The files of ``rme_tile`` describe the tile as the top uses it: 89.64 x 60.48 um (run R2), all signal pins
+The files of ``rme_tile`` describe the tile as the top uses it: 89.80 x 60.21 um (run S1), all signal pins
 on the south edge on M5, supply pins on its M6 straps, and budgets of 300 ps in and out on ``clk`` with a
 BUFx4 driver and a 4 fF load. The SoC needs them only to simulate or time the top's netlist.
 
-The SRAMs have no layout in the kit, so LVS of the top treated them as black boxes (run R5), and the SoC must
+The SRAMs have no layout in the kit, so LVS of the top treated them as black boxes (run S1), and the SoC must
 merge the layout of its memory into the nine empty cells. The DRC of the top's sign-off run covered 360 of
-the die's 1,800 windows and found markers only in the rules that stock blocks break (run R5). DRC and LVS of
+the die's 1,800 windows and found markers only in the rules that stock blocks break (run S1). DRC and LVS of
 the merged chip, with the memory layouts in place, are left to chip integration.
 
 10.2 Liberty views
@@ -527,7 +526,7 @@ The following was not analysed or is not on record:
 
 - the IR drop at a bump feed coarser than that of section 4.2, dynamic drop and current density,
 - the SRAM at SS and FF, and its power (section 9),
-- DRC outside the 360 windows of run R5, and DRC and LVS with the memory layouts merged,
+- DRC outside the 360 windows of run S1, and DRC and LVS with the memory layouts merged,
 - clock periods other than 889 ps for ``clk`` and 5 ns for ``pclk`` in the simulations,
 - the mean clock arrivals and the lengths of the scan chains, which sections 5.1 and 6 say how to obtain,
 - the arcs of the typical corner's views and of the tile's views against flat timing (section 10.2).

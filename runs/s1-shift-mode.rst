@@ -132,9 +132,12 @@ hold +11.2 ps at FF in both modes, its power 146.79 mW (goal 160 mW, of which
 =====================
 
 * The bench's twelve runs took 128.6 s (tile run) and 131.6 s (top run)
-  inside the whole runs, with other checks beside them. They were not timed
-  alone on an idle machine, so ``bench_time`` keeps its row with the figures
-  of the last bench-only measurement.
+  inside the whole runs. In three bench-only runs on an idle machine after S1
+  they took 109, 112 and 113 s, against 40 s (``bench_time`` stays listed).
+  One bench-only run each on the same machine gave 36.2 s for release 1.0.1
+  (ca937a3), 37.6 s for the commit before the power changes' RTL and 87.0 s
+  for 1b4079a, so most of the rise came with the power changes. Its cause
+  inside them was not isolated.
 * Mutants: the tile's survivors are ``drain_q`` of lane (1, 15) stuck at 0
   and the reset value of ``hold_q`` (control mutants 85 %, bar 70 %). The top's
   survivor sets ``tag_valid`` on a write instead of clearing it. A hit after
