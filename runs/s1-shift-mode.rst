@@ -128,7 +128,19 @@ hold +11.2 ps at FF in both modes, its power 146.79 mW (goal 160 mW, of which
 (limit 177,500) and 22,762 synthesized cells. Mutants: 29 of 30 at the top
 (control 100 %), 30 of 30 at the tile (control 85 %).
 
-5. Not met or not run
+5. Hand-off
+===========
+
+``make -j 4 handoff THREADS=4`` then built the views from S1's layouts and
+sign-off folders on commit 23e047e (the same layouts; only documents and
+records changed after d55d764). All 18 read-backs passed. The shift files
+read back clean, with the clock through every gate::
+
+    handoff: rme_tile sdc PASS 1 clocks, 1 reference pins, check_setup clean but 0 false-path ends, setup 8822.9 ps, hold 32.5 ps at slow
+    handoff: rme_top sdc PASS 2 clocks, 2 reference pins, check_setup clean but 0 false-path ends, setup 3970.2 ps, hold 27.6 ps at slow
+    handoff: rme_top arcs slow PASS 881 arcs (704 clk, 177 pclk), worst preset_n setup: Liberty -4.3 ps, flat -4.1 ps, difference -0.2 ps against 1.2 ps allowed
+
+6. Not met or not run
 =====================
 
 * The bench's twelve runs took 128.6 s (tile run) and 131.6 s (top run)
