@@ -450,8 +450,9 @@ their reset values. ``irq`` falls after the reset, since ERROR and IRQ_EN are cl
 during the reset or in the cycles before R + 3 waits for ``s_feat_tready`` and is taken as the first beat
 of a map.
 
-The core's reset status stays set for 20 cycles after the core registers leave reset, so that it spans
-three ``pclk`` periods, and it is synchronized into the bridge. While the bridge sees it set, an APB
+The core's reset status stays set for 20 cycles after the core registers leave reset, so that the
+bridge sees it at the clock periods of Winkle-RME integration notes, section 5.1, and it is synchronized
+into the bridge. While the bridge sees it set, an APB
 access, including one already in flight, ends with PSLVERR = 1 and has no effect. An access that the
 core completed just before the reset began may instead end normally, and the order is free, since the
 reset clears the registers either way. An APB access whose PSEL is first sampled high at the first
