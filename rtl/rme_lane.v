@@ -16,6 +16,11 @@ module rme_lane (
     input  wire [31:0] drain_in,
     output wire [31:0] accum
 );
+    // The bench's simulator merges each lane into its tile. Kept as a module
+    // of its own, with a clock gate inside, a lane has all its registers
+    // evaluated in the scheduler's active region, at about twice the bench
+    // time. Synthesis reads the line as a comment.
+    /* verilator inline_module */
 
     // ------------------------------------------------------------------------
     // T1 operand register
