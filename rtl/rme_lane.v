@@ -58,7 +58,9 @@ module rme_lane (
     // The first step of a map selects the product after the adder instead
     // of clearing the old sum ahead of it, so the loop is the adder and one
     // multiplexer.
-    reg  [31:0] accum_q;
+    // The simulator keeps the two halves apart, since each has a clock of
+    // its own; as one variable with two clocks it is left unoptimized.
+    reg  [31:0] accum_q /* verilator split_var */;
     wire [31:0] addend;
     wire [31:0] sum;
 
