@@ -90,3 +90,5 @@ The records are listed in the order of the runs.
 * ``s1-shift-mode.rst``: run S1, the shift mode timed through every clock
   gate, the assertions off from scan shift until reset, and a whole sign-off
   run that passed at both levels.
+* ``b1-bench-time.rst``: run B1, the cause of the bench's rise with the power
+  changes, three attempts to mend it, and the bench time after them.
