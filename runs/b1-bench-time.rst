@@ -118,4 +118,9 @@ Not run
 =======
 
 No whole sign-off run was made on 5391e61, since the synthesized netlists are
-unchanged. CI runs the bench, coverage and mutant checks of both levels on it.
+unchanged. CI on a clean clone of af8ef51 (the record's first commit, with
+5391e61's RTL) passed 11 steps of 11 in 742 s. Its bench, coverage and mutant
+checks passed at both levels: the bench notes gave 77 s (tile) and 79 s (top)
+for the runs, with CI's other steps running beside them; mutants tile 30 of
+30 and 17 of 20 in control logic, top 29 of 30 and 20 of 20, the same
+survivors as in S1.
