@@ -150,8 +150,11 @@ read back clean, with the clock through every gate::
   (ca937a3), 37.6 s for the commit before the power changes' RTL and 87.0 s
   for 1b4079a, so most of the rise came with the power changes. Its cause
   inside them was not isolated.
-* Mutants: the tile's survivors are ``drain_q`` of lane (1, 15) stuck at 0
-  and the reset value of ``hold_q`` (control mutants 85 %, bar 70 %). The top's
+* Mutants: the tile's survivors are ``drain_q`` of lane (1, 15) stuck at 0,
+  the reset value of ``hold_q``, and the term ``sum[16] ^ accum_q[16]`` of
+  lane (1, 14)'s upper-half enable stuck at 1, which opens the gate more often
+  and changes no result (Winkle-RME design review, R26) (control mutants 85 %,
+  bar 70 %). The top's
   survivor sets ``tag_valid`` on a write instead of clearing it. A hit after
   that needs a read of the written address before any miss, and the exemplar
   ring never writes the rows in use, so no port shows it. ``a_hit_tag`` fails
