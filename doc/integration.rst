@@ -163,7 +163,7 @@ The same grid under 16 um pads, a trial of the IR solver        7.68 %, net not 
 M8 and M9 straps of 2 um every 8 um, M5 and M6 every 10.8 um,   2.94 % on VDD, 2.97 % on VSS  R3
 M7 every 21.6 um, 16 um pads
 Grid of section 4.1, 16 um pads                                 1.36 % on VDD, 1.31 % on VSS  R4
-Grid of section 4.1, 16 um pads, the signed-off layout          1.26 % on VDD, 1.16 % on VSS  S1
+Grid of section 4.1, 16 um pads, the layout of run S1           1.26 % on VDD, 1.16 % on VSS  S1
 ==============================================================  ============================  ===
 
 Only the static drop was analysed. Dynamic drop and current density in the grid were not checked.
@@ -379,20 +379,20 @@ run of the top on them.
 10.1 Files
 ----------
 
-``make handoff`` builds the files from the final layouts that ``make signoff`` has signed off, into
+``make handoff`` builds the files from the final layouts that ``make signoff`` has checked, into
 ``build/handoff/rme_top/`` and ``build/handoff/rme_tile/``. They are given in the following table, where
 ``<level>`` is ``rme_top`` or ``rme_tile``.
 
 ============================  ================================================================================
 File                          Content
 ============================  ================================================================================
-``<level>.gds``               merged GDS as signed off, the top's with the tiles' layouts and the SRAMs as
+``<level>.gds``               merged GDS as checked, the top's with the tiles' layouts and the SRAMs as
                               empty cells
 ``<level>.lef``               abstract with the outline, the signal and supply pins and the obstructions
 ``<level>_slow.lib``          Liberty at SS, 0.63 V, 100 C
 ``<level>_typical.lib``       Liberty at TT, 0.70 V, 25 C
 ``<level>_fast.lib``          Liberty at FF, 0.77 V, 0 C
-``<level>.v``                 netlist as signed off, physical-only cells included
+``<level>.v``                 netlist as checked, physical-only cells included
 ``<level>_sim.v``             the same netlist without physical-only cells (taps, fill, decap), for simulation
 ``<level>_slow.spef``         parasitics from the extraction of the sign-off run, one file a corner
 ``<level>_typical.spef``
@@ -516,7 +516,7 @@ and then on the top, and runs the project's checks on the final layouts. It must
 levels and ``0 failed``. In the release run R9 the rebuild to both GDS took 7 minutes, the top's sign-off
 run 2 h 24 min at ten jobs and the own checks 44 minutes. ``make handoff`` then writes the files of section
 10.1 from those layouts and sign-off runs. A single file is not rebuilt alone, because each must come from
-the signed-off layout. A change to the RTL, the constraints or the flow therefore needs both commands again,
+the checked layout. A change to the RTL, the constraints or the flow therefore needs both commands again,
 and the manifest names the commit and the run that a set of files belongs to.
 
 11. Not checked
